@@ -12,6 +12,7 @@ package pri_pkg;
   localparam int STREAMS           = 4;
   localparam int SCAN_CHAINS       = 17;
   localparam int INTAKE_DEPTH      = 4;
+  localparam int RESOLVE_DEPTH     = INTAKE_DEPTH;
   localparam int REQUEST_DEPTH     = 4;
   localparam int REPLAY_DEPTH      = 4;
   localparam int SLOTS             = 256;
@@ -31,6 +32,21 @@ package pri_pkg;
   localparam int ACCESS_W          = 3;
   localparam int MASK_W            = CLUSTERS * ENGINES;
   localparam int COUNT_W           = 6;
+  localparam int ENGINE_W          = 2;
+  localparam int STREAM_W          = 2;
+  localparam int RUNS_W            = 2;
+  localparam int INFLIGHT_W        = 3;
+  localparam int OPEN_GROUPS_W     = 6;
+  localparam int UNEXPECTED_W      = 16;
+
+  // ---------------------------------------------------------------------------
+  // Cluster stream contexts and replay queues
+  // ---------------------------------------------------------------------------
+  localparam int PAIRS             = 2;
+  localparam int PAIR_STREAMS      = 8;
+  localparam int PAIR_STREAM_W     = 3;
+  localparam int CONTEXTS          = ENGINES * STREAMS;
+  localparam int OWNED_SLOTS       = 2 * PAIR_STREAMS;
 
   // ---------------------------------------------------------------------------
   // Fault word
