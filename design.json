@@ -20,26 +20,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk",  "period_ns": 1.1428, "target_ns": 1.1428},
-    {"port": "hclk", "period_ns": 4.0,    "target_ns": 4.0}
+    {
+      "port": "clk",
+      "period_ns": 1.1428,
+      "target_ns": 1.1428
+    },
+    {
+      "port": "hclk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "hrst_n", "active": "low", "sync": true}
+    {
+      "port": "hrst_n",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "pri_tb",
-    "files": ["tb/pri_model.sv", "tb/pri_tb.sv"],
+    "files": [
+      "tb/pri_model.sv",
+      "tb/pri_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=coalesce",
+      "+test=runs",
+      "+test=responses",
+      "+test=limits",
+      "+test=clk_reset",
+      "+test=hclk_reset",
+      "+test=registers",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/pri_model.sv",
-  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/pri_func.sdc"]},
-  "goal": {"figure": "bench_replay_mdesc_per_s", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/pri_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_replay_mdesc_per_s",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

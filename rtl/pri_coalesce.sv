@@ -119,6 +119,7 @@ module pri_coalesce
   logic [PORTS-1:0][DEPTH-1:0]                   slot_valid_q;
   logic [PORTS-1:0][DEPTH-1:0]                   slot_hit_q;
   logic [PORTS-1:0][DEPTH-1:0]                   slot_answered_q;
+  logic [PORTS-1:0][DEPTH-1:0]                   slot_counted_q;
   logic [PORTS-1:0][DEPTH-1:0][NUMBER_W-1:0]     slot_number_q;
   logic [PORTS-1:0][DEPTH-1:0][TAG_W-1:0]        slot_tag_q;
 
@@ -140,6 +141,7 @@ module pri_coalesce
   logic [PORTS-1:0]                              head_valid;
   logic [PORTS-1:0]                              head_hit;
   logic [PORTS-1:0]                              head_answered;
+  logic [PORTS-1:0]                              head_counted;
   logic [PORTS-1:0]                              head_parked;
   logic [PORTS-1:0][NUMBER_W-1:0]                head_number;
   logic [PORTS-1:0][TAG_W-1:0]                   head_tag;
@@ -188,6 +190,16 @@ module pri_coalesce
   logic [MASK_W-1:0]                             alloc_mask_next;
   logic                                          alloc_clk;
 
+  // Faults converted at allocation
+  logic [PORTS-1:0][DEPTH-1:0]                   convert_q;
+  logic                                          settle_q;
+  logic [ACCESS_W-1:0]                           convert_access;
+  logic [MASK_W-1:0]                             convert_mask;
+  logic [COUNT_W-1:0]                            convert_count;
+  logic [MASK_W-1:0]                             settle_mask;
+  logic [COUNT_W-1:0]                            settle_count;
+  logic [ENTRIES-1:0]                            settle_entry;
+
   // Joins applied one cycle after resolve
   logic [PORTS-1:0][ENTRIES-1:0]                 join_onehot_q;
   logic [PORTS-1:0][ENGINE_W-1:0]                join_engine_q;
@@ -207,6 +219,7 @@ module pri_coalesce
 
   // Entry events
   logic [ENTRIES-1:0]                            new_entry;
+  logic [ENTRIES-1:0]                            joined_entries;
   logic [ENTRIES-1:0]                            pinned;
   logic [ENTRIES-1:0]                            free;
   logic [ENTRIES-1:0]                            lookup_match;
@@ -358,11 +371,13 @@ module pri_coalesce
           slot_number_q[p][i]   <= compare_number[p];
           slot_tag_q[p][i]      <= compare_tag[p];
           slot_answered_q[p][i] <= compare_answered[p];
+          slot_counted_q[p][i]  <= 1'b0;
         end else if (slot_convert[p][i]) begin
           slot_hit_q[p][i]      <= 1'b1;
           slot_number_q[p][i]   <= alloc_number_q;
           slot_tag_q[p][i]      <= alloc_tag_q;
           slot_answered_q[p][i] <= 1'b0;
+          slot_counted_q[p][i]  <= 1'b1;
         end else if (slot_marked[p][i]) begin
           slot_answered_q[p][i] <= 1'b1;
         end
@@ -413,6 +428,7 @@ module pri_coalesce
       head_valid[p]    = 1'b0;
       head_hit[p]      = 1'b0;
       head_answered[p] = 1'b0;
+      head_counted[p]  = 1'b0;
       head_parked[p]   = 1'b0;
       head_number[p]   = '0;
       head_tag[p]      = '0;
@@ -427,6 +443,7 @@ module pri_coalesce
         head_valid[p]    = head_valid[p] | (read_select_q[p][i] & slot_valid_q[p][i]);
         head_hit[p]      = head_hit[p] | (read_select_q[p][i] & slot_hit_q[p][i]);
         head_answered[p] = head_answered[p] | (read_select_q[p][i] & slot_answered_q[p][i]);
+        head_counted[p]  = head_counted[p] | (read_select_q[p][i] & slot_counted_q[p][i]);
         head_parked[p]   = head_parked[p] | (read_select_q[p][i] & slot_parked[p][i]);
         head_number[p]   = head_number[p] | ({NUMBER_W{read_select_q[p][i]}} & slot_number_q[p][i]);
         head_tag[p]      = head_tag[p] | ({TAG_W{read_select_q[p][i]}} & slot_tag_q[p][i]);
@@ -566,7 +583,8 @@ module pri_coalesce
   // F4 allocation registers
   // ---------------------------------------------------------------------------
   // The data bank loads whenever an allocation can happen. Its contents
-  // count only with alloc_q.
+  // count only with alloc_q, and they hold through the following cycle,
+  // in which the engine mask and page count settle.
   always_comb begin
     logic any_miss;
     any_miss = 1'b0;
@@ -614,11 +632,56 @@ module pri_coalesce
   assign alloc_valid  = alloc_q;
   assign alloc_index  = alloc_tag_q;
   assign alloc_key    = alloc_key_q;
-  assign alloc_access = alloc_access_q;
-  assign alloc_mask   = alloc_mask_q;
 
-  // Only the allocating fault resolves in its allocation cycle
-  assign alloc_count  = COUNT_W'(1);
+  // ---------------------------------------------------------------------------
+  // Faults converted at allocation
+  // ---------------------------------------------------------------------------
+  // The request leaves F4 at the edge that ends the conversion compare, so
+  // the converted access types are merged in on the way.
+  always_comb begin
+    convert_access = alloc_access_q;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        convert_access = convert_access | ({ACCESS_W{slot_convert[p][i]}} & slot_access[p][i]);
+      end
+    end
+  end
+
+  assign alloc_access = convert_access;
+
+  // The engine mask and page count are summed from the registered
+  // conversions in the cycle after F4. The converted faults are still queued
+  // then, since a hit resolves at the earliest in that cycle.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      settle_q  <= 1'b0;
+      convert_q <= '0;
+    end else begin
+      settle_q  <= alloc_q;
+      convert_q <= slot_convert;
+    end
+  end
+
+  always_comb begin
+    convert_mask  = '0;
+    convert_count = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (convert_q[p][i]) begin
+          convert_mask[p * ENGINES + int'(slot_engine[p][i])] = 1'b1;
+        end
+        convert_count = convert_count + COUNT_W'(convert_q[p][i]);
+      end
+    end
+  end
+
+  // At most sixteen faults convert, so the allocation count never saturates
+  assign settle_mask  = alloc_mask_q | convert_mask;
+  assign settle_count = COUNT_W'(1) + convert_count;
+  assign settle_entry = alloc_onehot_q & {ENTRIES{settle_q}};
+
+  assign alloc_mask   = settle_mask;
+  assign alloc_count  = settle_count;
 
   // ---------------------------------------------------------------------------
   // Entry choice
@@ -646,12 +709,13 @@ module pri_coalesce
   // ---------------------------------------------------------------------------
   // Joins
   // ---------------------------------------------------------------------------
+  // A converted fault was counted at allocation and is not counted again
   always_ff @(posedge clk) begin
     for (int p = 0; p < PORTS; p++) begin
       if (rst) begin
         join_onehot_q[p] <= '0;
       end else begin
-        join_onehot_q[p] <= entry_onehot(head_number[p]) & {ENTRIES{hit_ok[p]}};
+        join_onehot_q[p] <= entry_onehot(head_number[p]) & {ENTRIES{hit_ok[p] & ~head_counted[p]}};
       end
     end
   end
@@ -766,7 +830,7 @@ module pri_coalesce
     assign entry_key[e] = key_q;
     assign entry_tag[e] = tag_q;
 
-    // Engine mask and page count
+    // Engine mask and page count, loaded one cycle after the key
     always_comb begin
       joined     = 1'b0;
       join_count = '0;
@@ -780,7 +844,7 @@ module pri_coalesce
 
     assign count_sum  = {1'b0, count_q} + (COUNT_W + 1)'(join_count);
     assign count_next = count_sum[COUNT_W] ? {COUNT_W{1'b1}} : count_sum[COUNT_W-1:0];
-    assign group_load = new_entry[e] | joined;
+    assign group_load = settle_entry[e] | joined;
 
     pri_clock_gate u_group_gate (
       .clk         (clk),
@@ -790,9 +854,9 @@ module pri_coalesce
     );
 
     always_ff @(posedge group_clk) begin
-      if (new_entry[e]) begin
-        mask_q  <= alloc_mask_q;
-        count_q <= COUNT_W'(1);
+      if (settle_entry[e]) begin
+        mask_q  <= settle_mask;
+        count_q <= settle_count;
       end else begin
         mask_q  <= mask_q | join_mask;
         count_q <= count_next;
@@ -861,6 +925,17 @@ module pri_coalesce
       stored_equal_alloc[e] = valid_q[e] & (entry_key[e] == alloc_key_q);
     end
   end
+
+  always_comb begin
+    joined_entries = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      joined_entries = joined_entries | join_onehot_q[p];
+    end
+  end
+
+  settle_before_join : assert property (@(posedge clk) disable iff (rst) (settle_entry & joined_entries) == '0);
+
+  converted_stay_queued : assert property (@(posedge clk) disable iff (rst) (convert_q & ~slot_valid_q) == '0);
 
   single_answer : assert property (@(posedge clk) disable iff (rst) $onehot0(r1_match_q));
 

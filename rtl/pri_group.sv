@@ -9,7 +9,7 @@ module pri_group
   input  logic                  rst,
   input  logic                  scan_en,
 
-  // Allocation, registered at F4
+  // Allocation, registered at F4, with its table fields one cycle later
   output logic                  group_ready,
   output logic [TAG_W-1:0]      group_index,
   input  logic                  alloc_valid,
@@ -48,9 +48,11 @@ module pri_group
 
   // Table port
   logic                    pending_valid_q;
+  logic                    pending_fresh_q;
   logic [TAG_W-1:0]        pending_index_q;
   logic [TABLE_W-1:0]      pending_data_q;
   logic [TABLE_W-1:0]      alloc_word;
+  logic [TABLE_W-1:0]      pending_word;
   logic                    pending_clk;
   logic                    pending_replaced;
   logic                    read_issue;
@@ -135,17 +137,28 @@ module pri_group
   // ---------------------------------------------------------------------------
   // Pending allocation write
   // ---------------------------------------------------------------------------
+  // The page, engine mask and page count arrive in the cycle after
+  // alloc_valid, the first cycle in which the write can be made. They are
+  // held here only from the end of that cycle.
   always_ff @(posedge clk) begin
     if (rst) begin
       pending_valid_q <= 1'b0;
+      pending_fresh_q <= 1'b0;
     end else begin
       pending_valid_q <= alloc_valid | (pending_valid_q & table_write_valid & ~pending_replaced);
+      pending_fresh_q <= alloc_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (alloc_valid) begin
+      pending_index_q <= candidate_q;
     end
   end
 
   pri_clock_gate u_pending_gate (
     .clk         (clk),
-    .enable      (alloc_valid),
+    .enable      (pending_fresh_q),
     .test_enable (scan_en),
     .gated_clk   (pending_clk)
   );
@@ -163,9 +176,10 @@ module pri_group
   end
 
   always_ff @(posedge pending_clk) begin
-    pending_index_q <= candidate_q;
-    pending_data_q  <= alloc_word;
+    pending_data_q <= alloc_word;
   end
+
+  assign pending_word = pending_fresh_q ? alloc_word : pending_data_q;
 
   // ---------------------------------------------------------------------------
   // Table port: response write, then allocation write, then indirect read
@@ -175,7 +189,7 @@ module pri_group
   assign read_issue = table_read_req & ~table_write_valid & ~pending_valid_q & ~read_sent_q & ~read_data_q & ~read_ack_q;
 
   assign sram_write_next      = table_write_valid | pending_valid_q;
-  assign sram_write_data_next = table_write_valid ? table_write_data : pending_data_q;
+  assign sram_write_data_next = table_write_valid ? table_write_data : pending_word;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -247,6 +261,8 @@ module pri_group
   alloc_of_candidate : assert property (@(posedge clk) disable iff (rst) alloc_valid |-> candidate_valid_q && !busy_q[candidate_q]);
 
   alloc_gap : assert property (@(posedge clk) disable iff (rst) alloc_valid |=> !alloc_valid);
+
+  alloc_page_held : assert property (@(posedge clk) disable iff (rst) alloc_valid |=> $stable(alloc_page));
 
   pending_room : assert property (@(posedge clk) disable iff (rst) alloc_valid |-> ~pending_valid_q);
 

@@ -1,0 +1,1582 @@
+// ---------------------------------------------------------------------------
+// pri_tb.sv   Self-checking top-level testbench of pri
+// ---------------------------------------------------------------------------
+
+module pri_tb;
+
+  // The clock period and the reset delays come from plusargs
+  // verilator lint_off ZERODLY
+
+  import pri_pkg::*;
+  import pri_model_pkg::*;
+
+  // ---------------------------------------------------------------------------
+  // Register map and constants
+  // ---------------------------------------------------------------------------
+  localparam logic [11:0] ADDR_ID        = 12'h000;
+  localparam logic [11:0] ADDR_CTRL      = 12'h004;
+  localparam logic [11:0] ADDR_STATUS    = 12'h008;
+  localparam logic [11:0] ADDR_COUNTS    = 12'h00C;
+  localparam logic [11:0] ADDR_CLEAR     = 12'h010;
+  localparam logic [11:0] ADDR_PRG_INDEX = 12'h020;
+  localparam logic [11:0] ADDR_PRG_STAT  = 12'h024;
+  localparam logic [11:0] ADDR_PRG_DATA0 = 12'h028;
+  localparam logic [11:0] ADDR_PRG_DATA1 = 12'h02C;
+
+  localparam logic [19:0] PASID_A        = 20'h00011;
+  localparam logic [19:0] PASID_B        = 20'h00022;
+  localparam logic [19:0] PASID_C        = 20'h00033;
+  localparam logic [19:0] PASID_UNUSED   = 20'hFFFFF;
+
+  localparam real         HCLK_HALF_NS   = 2.0;
+  localparam real         HCLK_OFFSET_NS = 1.313;
+
+  // ---------------------------------------------------------------------------
+  // Clocks, resets and ports
+  // ---------------------------------------------------------------------------
+  logic                  clk;
+  logic                  hclk;
+  logic                  rst_n;
+  logic                  hrst_n;
+  real                   period_ns;
+
+  logic [3:0]            flt_valid;
+  logic [3:0]            flt_ready;
+  logic [FAULT_W-1:0]    flt_data [4];
+  logic [3:0]            rpl_valid;
+  logic [3:0]            rpl_ready;
+  logic [REPLAY_W-1:0]   rpl_data [4];
+
+  logic                  pcie_req_valid;
+  logic                  pcie_req_ready;
+  logic [REQUEST_W-1:0]  pcie_req_data;
+  logic                  pcie_rsp_valid;
+  logic                  pcie_rsp_ready;
+  logic [RESPONSE_W-1:0] pcie_rsp_data;
+
+  logic                  ahb_hsel;
+  logic [11:0]           ahb_haddr;
+  logic [1:0]            ahb_htrans;
+  logic                  ahb_hwrite;
+  logic [2:0]            ahb_hsize;
+  logic [31:0]           ahb_hwdata;
+  logic                  ahb_hready;
+  logic [31:0]           ahb_hrdata;
+  logic                  ahb_hreadyout;
+  logic                  ahb_hresp;
+
+  logic                  scan_en;
+  logic [16:0]           scan_in;
+  logic [16:0]           scan_out;
+
+  pri dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .hclk           (hclk),
+    .hrst_n         (hrst_n),
+    .flt0_valid     (flt_valid[0]),
+    .flt0_ready     (flt_ready[0]),
+    .flt0_data      (flt_data[0]),
+    .rpl0_valid     (rpl_valid[0]),
+    .rpl0_ready     (rpl_ready[0]),
+    .rpl0_data      (rpl_data[0]),
+    .flt1_valid     (flt_valid[1]),
+    .flt1_ready     (flt_ready[1]),
+    .flt1_data      (flt_data[1]),
+    .rpl1_valid     (rpl_valid[1]),
+    .rpl1_ready     (rpl_ready[1]),
+    .rpl1_data      (rpl_data[1]),
+    .flt2_valid     (flt_valid[2]),
+    .flt2_ready     (flt_ready[2]),
+    .flt2_data      (flt_data[2]),
+    .rpl2_valid     (rpl_valid[2]),
+    .rpl2_ready     (rpl_ready[2]),
+    .rpl2_data      (rpl_data[2]),
+    .flt3_valid     (flt_valid[3]),
+    .flt3_ready     (flt_ready[3]),
+    .flt3_data      (flt_data[3]),
+    .rpl3_valid     (rpl_valid[3]),
+    .rpl3_ready     (rpl_ready[3]),
+    .rpl3_data      (rpl_data[3]),
+    .pcie_req_valid (pcie_req_valid),
+    .pcie_req_ready (pcie_req_ready),
+    .pcie_req_data  (pcie_req_data),
+    .pcie_rsp_valid (pcie_rsp_valid),
+    .pcie_rsp_ready (pcie_rsp_ready),
+    .pcie_rsp_data  (pcie_rsp_data),
+    .ahb_hsel       (ahb_hsel),
+    .ahb_haddr      (ahb_haddr),
+    .ahb_htrans     (ahb_htrans),
+    .ahb_hwrite     (ahb_hwrite),
+    .ahb_hsize      (ahb_hsize),
+    .ahb_hwdata     (ahb_hwdata),
+    .ahb_hready     (ahb_hready),
+    .ahb_hrdata     (ahb_hrdata),
+    .ahb_hreadyout  (ahb_hreadyout),
+    .ahb_hresp      (ahb_hresp),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Bench state
+  // ---------------------------------------------------------------------------
+  string          test_name;
+  int             seed;
+  pri_random      random;
+  pri_model       model;
+  pri_host        host;
+  pri_port_driver driver [4];
+  int unsigned    next_id;
+
+  int             cycle;
+  int             watchdog_limit;
+  bit             bench_active;
+  bit             in_reset;
+  int             reset_edges;
+  bit             expect_disabled;
+  bit             hclk_checks;
+  int             hreset_edges;
+
+  int             ready_percent [4];
+  int             ready_low_until [4];
+  int             request_ready_percent;
+  int             request_low_until;
+
+  int             refault_percent;
+  bit [15:0]      refault_engines;
+  int             refault_depth;
+  bit             refault_new_page;
+  int             refaults;
+  bit [35:0]      refault_page;
+
+  bit             traffic_on;
+  int             traffic_percent;
+  int             parked_percent;
+  int             page_pool;
+  bit [35:0]      page_base;
+
+  bit             measure_on;
+  int             measure_count [4];
+  int             measure_first [4];
+  int             measure_last [4];
+
+  bit             probe_request;
+  int             probe_request_start;
+  bit             probe_replay;
+  int             probe_replay_cluster;
+  int             probe_replay_start;
+  int             latency_request_max;
+  int             latency_replay_max;
+  int             latency_request_samples;
+  int             latency_replay_samples;
+
+  real            power_from;
+  real            power_to;
+
+  // ---------------------------------------------------------------------------
+  // Descriptor sources
+  // ---------------------------------------------------------------------------
+  function automatic pri_fault make_fault(int cluster, int engine, int stream, bit parked,
+                                          bit [19:0] pasid, bit [35:0] page, bit [2:0] access,
+                                          int     not_before);
+    pri_fault fault;
+    fault            = new();
+    next_id++;
+    fault.id         = next_id;
+    fault.origin     = next_id;
+    fault.cluster    = cluster;
+    fault.engine     = engine;
+    fault.stream     = stream;
+    fault.parked     = parked;
+    fault.pasid      = pasid;
+    fault.page       = page;
+    fault.access     = (access == 3'b000) ? 3'b001 : access;
+    fault.not_before = not_before;
+    fault.descriptor = {random.next(), fault.origin, fault.id};
+    return fault;
+  endfunction
+
+  function automatic pri_fault send_fault(int cluster, int engine, int stream, bit [19:0] pasid,
+                                          bit [35:0] page, bit [2:0] access = 3'b001,
+                                          int     not_before = 0);
+    pri_fault fault;
+    fault = make_fault(cluster, engine, stream, 1'b0, pasid, page, access, not_before);
+    driver[cluster].queue[engine * 4 + stream].push_back(fault);
+    return fault;
+  endfunction
+
+  // A parked descriptor carries a page of its own, unrelated to its run's
+  function automatic pri_fault send_parked(int cluster, int engine, int stream, bit [19:0] pasid,
+                                           int     not_before = 0);
+    pri_fault fault;
+    fault = make_fault(cluster, engine, stream, 1'b1, pasid, {4'hA, random.next()},
+                       3'(random.range(1, 7)), not_before);
+    driver[cluster].queue[engine * 4 + stream].push_back(fault);
+    return fault;
+  endfunction
+
+  function automatic void send_run(int cluster, int engine, int stream, bit [19:0] pasid,
+                                   bit [35:0] page, int parked);
+    void'(send_fault(cluster, engine, stream, pasid, page, 3'(random.range(1, 7))));
+    for (int k = 0; k < parked; k++)
+      void'(send_parked(cluster, engine, stream, pasid));
+  endfunction
+
+  // Nested fault: a replayed descriptor that faults again is sent again as a fault
+  function automatic void sink_refault(int cluster, pri_fault replayed);
+    pri_fault fault;
+    if (replayed == null || replayed.code != 0)
+      return;
+    if (!refault_engines[replayed.global_engine()] || replayed.depth >= refault_depth)
+      return;
+    if (!random.chance(refault_percent))
+      return;
+    fault         = make_fault(cluster, replayed.engine, replayed.stream, 1'b0, replayed.pasid,
+                               replayed.page, replayed.access, 0);
+    fault.refault = 1;
+    fault.origin  = replayed.origin;
+    fault.depth   = replayed.depth + 1;
+    fault.descriptor[63:32] = replayed.origin;
+    if (refault_new_page) begin
+      refault_page++;
+      fault.page = refault_page;
+    end
+    model.reserve_refault(fault);
+    driver[cluster].queue[replayed.engine * 4 + replayed.stream].push_front(fault);
+    refaults++;
+  endfunction
+
+  // Random mix within the port rules
+  function automatic void generate_traffic();
+    int        engine;
+    int        stream;
+    int        busy;
+    bit [19:0] pasid;
+    for (int c = 0; c < 4; c++) begin
+      if (driver[c].queued() >= 6 || !random.chance(traffic_percent))
+        continue;
+      engine = random.range(0, 3);
+      stream = random.range(0, 3);
+      busy   = model.stored(c * 16 + engine * 4 + stream) + driver[c].queued_stream(engine * 4 + stream);
+      case (random.range(0, 2))
+        0:       pasid = PASID_A;
+        1:       pasid = PASID_B;
+        default: pasid = PASID_C;
+      endcase
+      if (busy > 0 && random.chance(parked_percent))
+        void'(send_parked(c, engine, stream, pasid));
+      else
+        void'(send_fault(c, engine, stream, pasid, page_base + 36'(random.range(0, page_pool - 1)),
+                         3'(random.range(1, 7))));
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Port checks
+  // ---------------------------------------------------------------------------
+  function automatic void check_quiet(string where);
+    if (flt_ready !== 4'h0 || rpl_valid !== 4'h0 || pcie_req_valid !== 1'b0 || pcie_rsp_ready !== 1'b0)
+      model.error($sformatf("%s: flt_ready %b rpl_valid %b pcie_req_valid %b pcie_rsp_ready %b",
+                            where, flt_ready, rpl_valid, pcie_req_valid, pcie_rsp_ready));
+  endfunction
+
+  function automatic void flush_clock_domain();
+    model.clear();
+    host.flush();
+    foreach (driver[c])
+      driver[c].flush();
+    probe_request    = 0;
+    probe_replay     = 0;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // clk side: monitors, checkers and drivers, one edge at a time
+  // ---------------------------------------------------------------------------
+  always @(posedge clk) begin
+    pri_fault fault;
+    pri_group group;
+
+    cycle = cycle + 1;
+    if (model != null) begin
+      model.cycle = cycle;
+
+      if (cycle > watchdog_limit) begin
+        $display("ERROR cycle %0d: watchdog: test %s did not finish (accepted %0d replayed %0d requests %0d)",
+                 cycle, test_name, model.accepted_total, model.replayed_total, model.requests_total);
+        $display("BENCH FAIL watchdog");
+        $finish;
+      end
+
+      // Transfers at this edge
+      if (bench_active) begin
+        for (int c = 0; c < 4; c++)
+          if (flt_valid[c] && flt_ready[c] === 1'b1) begin
+            fault = driver[c].presenting;
+            driver[c].presenting = null;
+            if (fault == null) begin
+              model.error($sformatf("fault port %0d transfer with nothing offered", c));
+              continue;
+            end
+            model.fault_accepted(fault);
+            if (fault.probe) begin
+              probe_request       = 1;
+              probe_request_start = cycle;
+            end
+          end
+
+        for (int c = 0; c < 4; c++)
+          if (rpl_valid[c] === 1'b1 && rpl_ready[c]) begin
+            fault = model.replay_seen(c, rpl_data[c]);
+            if (measure_on) begin
+              if (measure_count[c] == 0)
+                measure_first[c] = cycle;
+              measure_last[c] = cycle;
+              measure_count[c]++;
+            end
+            sink_refault(c, fault);
+          end
+
+        if (pcie_req_valid === 1'b1 && pcie_req_ready) begin
+          group = model.request_seen(pcie_req_data);
+          host.on_request(group, cycle);
+        end
+
+        if (pcie_rsp_valid && pcie_rsp_ready === 1'b1) begin
+          void'(model.response_sent(pcie_rsp_data));
+          if (host.taken()) begin
+            probe_replay       = 1;
+            probe_replay_start = cycle;
+          end
+        end
+
+        // Latency probes
+        if (probe_request && cycle > probe_request_start && pcie_req_valid === 1'b1) begin
+          probe_request = 0;
+          latency_request_samples++;
+          if (cycle - probe_request_start > latency_request_max)
+            latency_request_max = int'(cycle - probe_request_start);
+        end
+        if (probe_replay && cycle > probe_replay_start && rpl_valid[probe_replay_cluster] === 1'b1) begin
+          probe_replay = 0;
+          latency_replay_samples++;
+          if (cycle - probe_replay_start > latency_replay_max)
+            latency_replay_max = int'(cycle - probe_replay_start);
+        end
+      end
+
+      // Reset of the clk domain
+      if (rst_n !== 1'b1) begin
+        if (!in_reset) begin
+          in_reset    = 1;
+          reset_edges = 0;
+          if (bench_active)
+            flush_clock_domain();
+        end
+        reset_edges++;
+        if (reset_edges >= 4)
+          check_quiet("clk domain in reset");
+      end
+      else if (in_reset) begin
+        in_reset     = 0;
+        bench_active = 1;
+        check_quiet("first edge after rst_n rises");
+      end
+      else if (expect_disabled && flt_ready !== 4'h0)
+        model.error($sformatf("fault port ready %b while the core is disabled", flt_ready));
+
+      if (bench_active && traffic_on && !in_reset)
+        generate_traffic();
+
+      // Next cycle's inputs
+      for (int c = 0; c < 4; c++) begin
+        fault = bench_active ? driver[c].pick(model, cycle + 1, in_reset) : null;
+        if (fault != null) begin
+          flt_valid[c] <= 1'b1;
+          flt_data[c]  <= fault.word();
+        end
+        else begin
+          flt_valid[c] <= 1'b0;
+          flt_data[c]  <= {random.next(), random.next(), random.next(), random.next(), random.next()};
+        end
+        if (!bench_active || in_reset || cycle + 1 < ready_low_until[c])
+          rpl_ready[c] <= 1'b0;
+        else
+          rpl_ready[c] <= random.chance(ready_percent[c]);
+      end
+
+      if (!bench_active || in_reset || cycle + 1 < request_low_until)
+        pcie_req_ready <= 1'b0;
+      else
+        pcie_req_ready <= random.chance(request_ready_percent);
+
+      pcie_rsp_valid <= bench_active && host.offer(cycle + 1, in_reset);
+      pcie_rsp_data  <= host.offered_word();
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // hclk side: AHB-Lite response checks
+  // ---------------------------------------------------------------------------
+  always @(posedge hclk) begin
+    if (hrst_n !== 1'b1)
+      hreset_edges++;
+    if (hreset_edges >= 2)
+      hclk_checks = 1;
+    if (hclk_checks && model != null && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+      model.error($sformatf("AHB hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
+  end
+
+  // ---------------------------------------------------------------------------
+  // AHB-Lite master
+  // ---------------------------------------------------------------------------
+  // The master drives on the falling edge of hclk, half a cycle ahead of the slave's sampling edge
+  task automatic ahb_address(input logic [11:0] address, input logic write);
+    ahb_hsel   = 1'b1;
+    ahb_haddr  = address;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = write;
+    ahb_hsize  = 3'b010;
+  endtask
+
+  task automatic ahb_idle();
+    ahb_hsel   = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+  endtask
+
+  task automatic ahb_write(input logic [11:0] address, input logic [31:0] data);
+    @(negedge hclk);
+    ahb_address(address, 1'b1);
+    @(negedge hclk);
+    ahb_idle();
+    ahb_hwdata = data;
+    @(negedge hclk);
+  endtask
+
+  // Read data is taken in the middle of the data phase
+  task automatic ahb_read(input logic [11:0] address, output logic [31:0] data);
+    @(negedge hclk);
+    ahb_address(address, 1'b0);
+    @(negedge hclk);
+    ahb_idle();
+    data = ahb_hrdata;
+  endtask
+
+  task automatic ahb_check(input logic [11:0] address, input logic [31:0] mask,
+                           input logic [31:0] value, input string what);
+    logic [31:0] data;
+    ahb_read(address, data);
+    if ((data & mask) !== (value & mask))
+      model.error($sformatf("%s: register %h reads %h, expected %h under mask %h", what, address, data,
+                            value, mask));
+  endtask
+
+  // Status mirrors cross the clock domains, so they are polled
+  task automatic ahb_poll(input logic [11:0] address, input logic [31:0] mask,
+                          input logic [31:0] value, input string what);
+    logic [31:0] data;
+    for (int k = 0; k < 60; k++) begin
+      ahb_read(address, data);
+      if ((data & mask) === (value & mask))
+        return;
+    end
+    model.error($sformatf("%s: register %h reads %h, expected %h under mask %h", what, address, data,
+                          value, mask));
+  endtask
+
+  task automatic enable_core(input logic enable);
+    ahb_write(ADDR_CTRL, {31'h0, enable});
+    ahb_poll(ADDR_STATUS, 32'h1, {31'h0, enable}, "core enable mirror");
+  endtask
+
+  // Indirect PRG table read; returns the 64-bit entry and the error flag
+  task automatic table_read(input logic [7:0] index, output logic [63:0] entry, output logic failed);
+    logic [31:0] data;
+    ahb_write(ADDR_PRG_INDEX, {24'h0, index});
+    entry  = '0;
+    failed = 1;
+    for (int k = 0; k < 60; k++) begin
+      ahb_read(ADDR_STATUS, data);
+      if (data[5] === 1'b1)
+        continue;
+      ahb_read(ADDR_PRG_STAT, data);
+      if (data[0] === 1'b1) begin
+        failed = data[1];
+        ahb_read(ADDR_PRG_DATA0, data);
+        entry[31:0] = data;
+        ahb_read(ADDR_PRG_DATA1, data);
+        entry[63:32] = data;
+        return;
+      end
+    end
+    model.error($sformatf("indirect read of PRG index %0d never completed", index));
+  endtask
+
+  task automatic check_table(input pri_group group, input int members, input logic [15:0] mask);
+    logic [63:0] entry;
+    logic        failed;
+    logic [1:0]  state;
+    if (group == null)
+      return;
+    table_read(group.index, entry, failed);
+    state = !group.answered ? STATE_OPEN : (group.code == 0) ? STATE_SUCCESS : STATE_FAILED;
+    if (failed !== 1'b0 || entry[TABLE_STATE_LSB +: 2] !== state ||
+        entry[TABLE_PAGE_LSB +: PAGE_W] !== group.page ||
+        (group.answered && entry[TABLE_CODE_LSB +: CODE_W] !== group.code))
+      model.error($sformatf("PRG table of %s reads %h (error %b)", group.name(), entry, failed));
+    if (members > 0 && (entry[TABLE_COUNT_LSB +: COUNT_W] !== COUNT_W'(members) ||
+                        entry[TABLE_MASK_LSB +: MASK_W] !== mask))
+      model.error($sformatf("PRG table of %s has count %0d mask %h, expected %0d and %h", group.name(),
+                            entry[TABLE_COUNT_LSB +: COUNT_W], entry[TABLE_MASK_LSB +: MASK_W],
+                            members, mask));
+    if (members == 0 && (entry[TABLE_COUNT_LSB +: COUNT_W] == 0 || entry[TABLE_MASK_LSB +: MASK_W] == 0))
+      model.error($sformatf("PRG table of %s reads %h with no fault counted", group.name(), entry));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Sequencing helpers
+  // ---------------------------------------------------------------------------
+  task automatic wait_clk(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic bit drivers_empty();
+    foreach (driver[c])
+      if (driver[c].queued() != 0)
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_sent(input int limit, input string what);
+    for (int k = 0; k < limit; k++) begin
+      if (drivers_empty())
+        return;
+      @(posedge clk);
+    end
+    model.error($sformatf("%s: descriptors still unsent after %0d cycles", what, limit));
+  endtask
+
+  task automatic wait_idle(input int limit, input string what);
+    for (int k = 0; k < limit; k++) begin
+      if (drivers_empty() && model.idle() && !host.busy() && rpl_valid === 4'h0)
+        return;
+      @(posedge clk);
+    end
+    model.error($sformatf("%s: not idle after %0d cycles (stored %0d, open %0d, held %0d)", what, limit,
+                          model.accepted_total - model.replayed_total, model.open_index.size(),
+                          host.held.size()));
+  endtask
+
+  task automatic wait_requests(input int count, input int limit, input string what);
+    for (int k = 0; k < limit; k++) begin
+      if (model.requests_total >= count)
+        return;
+      @(posedge clk);
+    end
+    model.error($sformatf("%s: %0d Page Requests seen, %0d expected", what, model.requests_total, count));
+  endtask
+
+  function automatic int group_count(bit [19:0] pasid, bit [35:0] page);
+    return model.keys.exists({pasid, page}) ? model.keys[{pasid, page}].groups.size() : 0;
+  endfunction
+
+  function automatic pri_group take_held(bit [19:0] pasid, bit [35:0] page);
+    pri_group group;
+    foreach (host.held[k])
+      if (host.held[k].pasid == pasid && host.held[k].page == page) begin
+        group = host.held[k];
+        host.held.delete(k);
+        return group;
+      end
+    model.error($sformatf("no held Page Request for page %h pasid %h", page, pasid));
+    return null;
+  endfunction
+
+  task automatic answer_at(input pri_group group, input int     due, input int code);
+    if (group != null)
+      void'(host.answer(group, due, code));
+  endtask
+
+  task automatic expect_groups(input bit [19:0] pasid, input bit [35:0] page, input int count,
+                               input string what);
+    if (group_count(pasid, page) != count)
+      model.error($sformatf("%s: page %h has %0d groups, expected %0d", what, page,
+                            group_count(pasid, page), count));
+  endtask
+
+  task automatic measure_start();
+    foreach (measure_count[c]) begin
+      measure_count[c] = 0;
+      measure_first[c] = 0;
+      measure_last[c]  = 0;
+    end
+    measure_on = 1;
+  endtask
+
+  // Sum over clusters of descriptors per cycle, in M descriptors/s
+  function automatic real measure_rate(input string what, input bit exact);
+    real total;
+    total = 0.0;
+    measure_on = 0;
+    foreach (measure_count[c]) begin
+      if (measure_count[c] == 0)
+        continue;
+      total += real'(measure_count[c]) / real'(measure_last[c] - measure_first[c] + 1);
+      $display("INFO %s: cluster %0d replayed %0d descriptors in %0d cycles", what, c, measure_count[c],
+               measure_last[c] - measure_first[c] + 1);
+      if (exact && measure_last[c] - measure_first[c] + 1 != measure_count[c])
+        model.error($sformatf("%s: cluster %0d replayed %0d descriptors in %0d cycles", what, c,
+                              measure_count[c], measure_last[c] - measure_first[c] + 1));
+    end
+    return total * 1000.0 / period_ns;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Resets
+  // ---------------------------------------------------------------------------
+  task automatic reset_both();
+    rst_n  = 1'b0;
+    hrst_n = 1'b0;
+    repeat (10) @(posedge clk);
+    @(negedge hclk);
+    hrst_n = 1'b1;
+    @(posedge clk);
+    #(period_ns * 0.3 * 1ns);
+    rst_n = 1'b1;
+    wait_clk(6);
+  endtask
+
+  // rst_n is asynchronous, so it moves away from the clock edges
+  task automatic clk_reset_assert();
+    @(posedge clk);
+    #(period_ns * 0.37 * 1ns);
+    rst_n = 1'b0;
+  endtask
+
+  task automatic clk_reset_release();
+    @(posedge clk);
+    #(period_ns * 0.61 * 1ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic bring_up();
+    reset_both();
+    enable_core(1'b1);
+    wait_clk(4);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: sustained workload (throughput and activity)
+  // ---------------------------------------------------------------------------
+  task automatic workload_fill(input int round);
+    bit [35:0] page_a;
+    bit [35:0] page_b;
+    int        local_stream;
+    for (int c = 0; c < 4; c++)
+      for (int e = 0; e < 4; e++)
+        for (int s = 0; s < 4; s++) begin
+          local_stream = e * 4 + s;
+          page_a = 36'h1000 + 36'(round * 64) + 36'(local_stream % 8);
+          page_b = page_a + 36'd8;
+          case ((local_stream + round + c) % 4)
+            0: begin
+              send_run(c, e, s, PASID_A, page_a, 50);
+              send_run(c, e, s, PASID_A, page_b, 2);
+            end
+            1: send_run(c, e, s, PASID_A, page_a, 0);
+            2: begin
+              send_run(c, e, s, PASID_A, page_a, 0);
+              send_run(c, e, s, PASID_A, page_b, 0);
+            end
+            default: begin
+              send_run(c, e, s, PASID_A, page_a, 20);
+              send_run(c, e, s, PASID_A, page_a, 10);
+              send_run(c, e, s, PASID_A, page_b, 15);
+            end
+          endcase
+        end
+  endtask
+
+  task automatic test_workload();
+    real rate;
+    real worst;
+    worst          = 1.0e9;
+    watchdog_limit = 9000;
+    bring_up();
+    power_from = $realtime / 1ns;
+    for (int round = 0; round < 2; round++) begin
+      host.hold = 1;
+      workload_fill(round);
+      wait_sent(3000, "workload fill");
+      wait_clk(30);
+      measure_start();
+      host.release_held(cycle + 1, 1);
+      wait_idle(3000, "workload release");
+      rate = measure_rate($sformatf("workload round %0d", round), 1'b0);
+      $display("INFO workload round %0d: %0.1f M descriptors/s", round, rate);
+      if (rate < worst)
+        worst = rate;
+    end
+    power_to = $realtime / 1ns;
+    $display("FIGURE replay_mdesc_per_s %0.1f", worst);
+    $display("FIGURE cycles %0d", cycle);
+    $display("FIGURE power_from_ns %0.1f", power_from);
+    $display("FIGURE power_to_ns %0.1f", power_to);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: uncontended latencies
+  // ---------------------------------------------------------------------------
+  task automatic test_latency();
+    pri_fault    fault;
+    pri_group    group;
+    pri_response response;
+    int          engine;
+    watchdog_limit = 4000;
+    bring_up();
+    host.hold = 1;
+    for (int k = 0; k < 8; k++) begin
+      engine = (k / 4) * 2 + (k % 2);
+      fault = send_fault(k % 4, engine, k % 4, PASID_B, 36'h2000 + 36'(k), 3'(1 + k % 7));
+      fault.probe = 1;
+      void'(send_parked(k % 4, engine, k % 4, PASID_B));
+      void'(send_parked(k % 4, engine, k % 4, PASID_B));
+      wait_requests(model.requests_total + 1, 100, "latency request");
+      wait_clk(12);
+      group = take_held(PASID_B, 36'h2000 + 36'(k));
+      if (group != null) begin
+        probe_replay_cluster = k % 4;
+        response = host.answer(group, cycle + 2, (k == 5) ? 1 : 0);
+        response.probe = 1;
+      end
+      wait_idle(200, "latency replay");
+      wait_clk(4);
+    end
+    $display("FIGURE fault_to_request_cycles %0d", latency_request_max);
+    $display("FIGURE response_to_replay_cycles %0d", latency_replay_max);
+    if (latency_request_samples != 8 || latency_replay_samples != 8)
+      model.error($sformatf("latency: %0d request and %0d replay samples of 8", latency_request_samples,
+                            latency_replay_samples));
+    if (latency_request_max > 6)
+      model.error($sformatf("fault to Page Request %0d cycles, limit 6", latency_request_max));
+    if (latency_replay_max > 8)
+      model.error($sformatf("response to first replay %0d cycles, limit 8", latency_replay_max));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: coalescing
+  // ---------------------------------------------------------------------------
+  task automatic test_coalesce();
+    int        start;
+    int        due;
+    bit [35:0] page;
+    bit [35:0] other;
+    int        trial;
+    pri_group  group;
+    watchdog_limit = 9000;
+    bring_up();
+    host.code_mode = pri_host::CODE_BY_PAGE;
+    host.delay_min = 12;
+    host.delay_max = 30;
+
+    // Same page on every port in one cycle, with mixed access types
+    start = cycle + 6;
+    void'(send_fault(0, 0, 0, PASID_A, 36'h3000, 3'b001, start));
+    void'(send_fault(1, 1, 0, PASID_A, 36'h3000, 3'b010, start));
+    void'(send_fault(2, 2, 0, PASID_A, 36'h3000, 3'b100, start));
+    void'(send_fault(3, 3, 0, PASID_A, 36'h3000, 3'b001, start));
+    wait_idle(300, "same cycle");
+    expect_groups(PASID_A, 36'h3000, 1, "same page on four ports in one cycle");
+    if (group_count(PASID_A, 36'h3000) == 1 && model.keys[{PASID_A, 36'h3000}].groups[0].access != 3'b111)
+      model.error("same-cycle group does not request the union of its access types");
+
+    // Same page on the ports in consecutive cycles, and a chain on one port
+    start = cycle + 6;
+    for (int c = 0; c < 4; c++)
+      void'(send_fault(c, c, 1, PASID_A, 36'h3001, 3'b001, start + c));
+    for (int k = 0; k < 6; k++)
+      void'(send_fault(0, k / 4, k % 4, PASID_B, 36'h3002, 3'b010, start + 10 + k));
+    void'(send_fault(1, 0, 2, PASID_B, 36'h3002, 3'b001, start + 16));
+    wait_idle(300, "consecutive cycles");
+    expect_groups(PASID_A, 36'h3001, 1, "same page in consecutive cycles");
+    expect_groups(PASID_B, 36'h3002, 1, "chain of faults on one port");
+
+    // Port held by an allocation conflict, same page on another port one or two cycles later
+    for (int offset = 0; offset < 3; offset++) begin
+      start = cycle + 6;
+      page  = 36'h3100 + 36'(offset * 4);
+      void'(send_fault(0, 0, 2, PASID_A, page, 3'b001, start));
+      void'(send_fault(1, 1, 2, PASID_A, page + 1, 3'b001, start));
+      void'(send_fault(1, 1, 3, PASID_A, page + 1, 3'b010, start + 1));
+      void'(send_fault(2, 2, 2, PASID_A, page + 2, 3'b001, start));
+      void'(send_fault(3, 3, 2, PASID_A, page + 1, 3'b100, start + offset));
+      wait_idle(300, "held port");
+      expect_groups(PASID_A, page + 1, 1, "same page while a port retries a miss");
+    end
+
+    // Same page, different PASIDs, and two pairs of ports on two pages, in one cycle
+    start = cycle + 6;
+    void'(send_fault(0, 1, 0, PASID_A, 36'h3200, 3'b001, start));
+    void'(send_fault(1, 2, 0, PASID_B, 36'h3200, 3'b001, start));
+    void'(send_fault(2, 3, 0, PASID_A, 36'h3201, 3'b001, start));
+    void'(send_fault(3, 0, 0, PASID_A, 36'h3201, 3'b001, start));
+    wait_idle(300, "PASID split");
+    expect_groups(PASID_A, 36'h3200, 1, "PASID A");
+    expect_groups(PASID_B, 36'h3200, 1, "PASID B");
+    expect_groups(PASID_A, 36'h3201, 1, "pair of ports");
+
+    // A fault in the cycle its response arrives, and joins to the answered group
+    for (int offset = 0; offset < 4; offset++) begin
+      page = 36'h3300 + 36'(offset);
+      host.hold = 1;
+      void'(send_fault(0, 0, 3, PASID_C, page, 3'b001));
+      wait_requests(model.requests_total + 1, 100, "response-cycle group");
+      wait_clk(4);
+      group = take_held(PASID_C, page);
+      host.hold = 0;
+      due = cycle + 12;
+      answer_at(group, due, -1);
+      for (int k = 0; k < 8; k++)
+        void'(send_fault(0, (k + 1) / 4, (k + 1) % 4, PASID_C, page, 3'b001, due - 3 + k));
+      void'(send_fault(1, 0, 3, PASID_C, page, 3'b010, due - 1 + offset));
+      void'(send_fault(2, 1, 3, PASID_C, page, 3'b100, due + offset));
+      void'(send_fault(3, 2, 3, PASID_C, page, 3'b001, due + 1 + offset));
+      wait_idle(400, "response cycle");
+      expect_groups(PASID_C, page, 1, "faults around the response");
+      void'(send_fault(1, 3, 3, PASID_C, page, 3'b001, cycle + 4));
+      wait_idle(300, "fault after the group closed");
+      expect_groups(PASID_C, page, 2, "fault after a gap opens a new group");
+    end
+
+    // A fault that passes its lookup while its entry is freed must open a new group
+    for (int gap = 2; gap < 4; gap++)
+      for (int offset = -1; offset < 3; offset++) begin
+        trial = (gap * 8 + offset + 1) * 2;
+        page  = 36'h3400 + 36'(trial);
+        other = page + 1;
+        host.hold = 1;
+        void'(send_fault(0, 0, 1, PASID_A, page, 3'b001));
+        wait_requests(model.requests_total + 1, 100, "freed-entry group");
+        wait_clk(4);
+        group = take_held(PASID_A, page);
+        host.hold      = 0;
+        host.delay_min = 30;
+        host.delay_max = 40;
+        due = cycle + 10;
+        answer_at(group, due, -1);
+        void'(send_fault(1, 0, 1, PASID_A, page, 3'b001, due - 1));
+        void'(send_fault(1, 1, 1, PASID_A, page, 3'b001, due));
+        void'(send_fault(1, 2, 1, PASID_A, page, 3'b001, due + 1));
+        void'(send_fault(2, 0, 1, PASID_A, page, 3'b010, due + 1 + gap));
+        void'(send_fault(3, 0, 1, PASID_B, other, 3'b100, due + 1 + gap + offset));
+        wait_idle(400, "freed entry");
+        host.delay_min = 12;
+        host.delay_max = 30;
+      end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: stream lists and runs
+  // ---------------------------------------------------------------------------
+  task automatic test_runs();
+    pri_group group_a;
+    pri_group group_b;
+    int       first;
+    int       cluster;
+    watchdog_limit = 9000;
+    bring_up();
+
+    // Parked descriptors and run boundaries, answered in reverse and in order
+    host.hold = 1;
+    first = model.requests_total;
+    send_run(0, 0, 0, PASID_A, 36'h4000, 3);
+    send_run(0, 0, 0, PASID_A, 36'h4001, 2);
+    send_run(1, 1, 1, PASID_A, 36'h4002, 3);
+    send_run(1, 1, 1, PASID_A, 36'h4003, 2);
+    wait_requests(first + 4, 200, "run boundaries");
+    wait_clk(10);
+    group_b = take_held(PASID_A, 36'h4001);
+    group_a = take_held(PASID_A, 36'h4000);
+    answer_at(group_b, cycle + 2, 0);
+    answer_at(group_a, cycle + 30, 0);
+    group_a = take_held(PASID_A, 36'h4002);
+    group_b = take_held(PASID_A, 36'h4003);
+    answer_at(group_a, cycle + 2, 0);
+    answer_at(group_b, cycle + 3, 0);
+    host.hold = 0;
+    wait_idle(400, "run boundaries");
+
+    // Back-to-back fault and parked descriptors of one stream, then a third run that holds the port
+    host.hold = 1;
+    first = model.requests_total;
+    send_run(2, 1, 2, PASID_B, 36'h4100, 1);
+    send_run(2, 1, 2, PASID_B, 36'h4101, 1);
+    send_run(2, 1, 2, PASID_B, 36'h4101, 1);
+    send_run(2, 1, 2, PASID_B, 36'h4102, 2);
+    wait_requests(first + 2, 200, "back-to-back");
+    wait_clk(40);
+    expect_groups(PASID_B, 36'h4102, 0, "third run holds its port");
+    group_a = take_held(PASID_B, 36'h4100);
+    group_b = take_held(PASID_B, 36'h4101);
+    host.hold = 0;
+    answer_at(group_a, cycle + 2, 0);
+    answer_at(group_b, cycle + 6, 3);
+    wait_idle(400, "third run");
+
+    // A response arriving while the head run is being read
+    host.hold = 1;
+    first = model.requests_total;
+    for (int c = 0; c < 4; c++) begin
+      send_run(c, 2, 1, PASID_C, 36'h4200 + 36'(c * 2), 30);
+      send_run(c, 2, 1, PASID_C, 36'h4201 + 36'(c * 2), 5);
+    end
+    wait_requests(first + 8, 300, "head run");
+    wait_sent(300, "head run");
+    wait_clk(10);
+    for (int c = 0; c < 4; c++) begin
+      group_a = take_held(PASID_C, 36'h4200 + 36'(c * 2));
+      group_b = take_held(PASID_C, 36'h4201 + 36'(c * 2));
+      answer_at(group_a, cycle + 2, 0);
+      answer_at(group_b, cycle + 9 + c * 4, (c == 2) ? 15 : 0);
+    end
+    host.hold = 0;
+    wait_idle(600, "head run");
+
+    // Faults into an SRAM that is being drained, with responses during the drain
+    host.hold = 1;
+    first = model.requests_total;
+    send_run(0, 0, 0, PASID_A, 36'h4300, 80);
+    send_run(1, 0, 0, PASID_A, 36'h4301, 0);
+    wait_requests(first + 2, 200, "drain");
+    wait_sent(300, "drain");
+    group_a = take_held(PASID_A, 36'h4300);
+    group_b = take_held(PASID_A, 36'h4301);
+    host.hold = 0;
+    answer_at(group_a, cycle + 2, 0);
+    wait_clk(12);
+    for (int s = 0; s < 4; s++)
+      send_run(0, 1, s, PASID_A, 36'h4301, 3);
+    send_run(0, 0, 1, PASID_A, 36'h4300, 2);
+    send_run(0, 0, 2, PASID_A, 36'h4302, 4);
+    answer_at(group_b, cycle + 20, 0);
+    wait_idle(800, "drain");
+
+    // Nested faults: replayed descriptors fault again
+    refault_engines  = 16'h0080;
+    refault_percent  = 40;
+    refault_depth    = 2;
+    refault_new_page = 0;
+    host.delay_min   = 5;
+    host.delay_max   = 25;
+    send_run(1, 3, 0, PASID_B, 36'h4400, 9);
+    send_run(1, 3, 1, PASID_B, 36'h4401, 9);
+    send_run(1, 3, 2, PASID_B, 36'h4400, 4);
+    send_run(1, 3, 2, PASID_B, 36'h4401, 4);
+    wait_idle(2000, "nested faults, same page");
+    refault_new_page = 1;
+    send_run(1, 3, 3, PASID_B, 36'h4402, 9);
+    send_run(1, 3, 0, PASID_B, 36'h4403, 9);
+    wait_idle(2000, "nested faults, new page");
+    refault_percent = 0;
+    if (refaults == 0)
+      model.error("nested faults: no replayed descriptor faulted again");
+
+    // One-descriptor runs drained at one per cycle per cluster
+    host.hold = 1;
+    for (int c = 0; c < 4; c++)
+      for (int k = 0; k < 16; k++) begin
+        send_run(c, k / 4, k % 4, PASID_C, 36'h4500, 0);
+        if (k != 5)
+          send_run(c, k / 4, k % 4, PASID_C, 36'h4501, 0);
+      end
+    wait_sent(400, "one-descriptor runs");
+    wait_clk(20);
+    measure_start();
+    host.release_held(cycle + 1, 1);
+    host.hold = 0;
+    wait_idle(400, "one-descriptor runs");
+    void'(measure_rate("one-descriptor runs", 1'b1));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: responses
+  // ---------------------------------------------------------------------------
+  task automatic test_responses();
+    pri_group    groups [8];
+    int          first;
+    int          codes [8];
+    bit [63:0]   word;
+    watchdog_limit = 6000;
+    codes = '{1, 15, 7, 0, 0, 0, 0, 0};
+    bring_up();
+    ahb_check(ADDR_STATUS, 32'h10, 32'h0, "no unexpected response yet");
+    ahb_check(ADDR_COUNTS, 32'hFFFF, 32'h0, "no unexpected response yet");
+
+    host.hold = 1;
+    first = model.requests_total;
+    for (int k = 0; k < 8; k++)
+      send_run(k % 4, k / 2, k % 4, PASID_B, 36'h5000 + 36'(k), 3);
+    wait_requests(first + 8, 300, "responses");
+    wait_sent(300, "responses");
+    for (int k = 0; k < 8; k++)
+      groups[k] = take_held(PASID_B, 36'h5000 + 36'(k));
+    host.hold = 0;
+    foreach (groups[k])
+      if (groups[k] == null)
+        return;
+
+    // Failure codes return error completions
+    for (int k = 0; k < 4; k++)
+      answer_at(groups[k], cycle + 2 + k, codes[k]);
+    wait_clk(30);
+
+    // Wrong PASID and index bit 8 on open groups, then the right answer
+    word = host.response_word({1'b0, groups[4].index}, 4'd0, groups[4].pasid + 20'd1);
+    void'(host.inject(word, cycle + 1));
+    word = host.response_word({1'b1, groups[5].index}, 4'd0, groups[5].pasid);
+    void'(host.inject(word, cycle + 2));
+    word = host.response_word({1'b0, groups[6].index + 8'd100}, 4'd0, PASID_UNUSED);
+    void'(host.inject(word, cycle + 3));
+    wait_clk(20);
+    if (model.open_index.size() != 4)
+      model.error("responses that match no open group answered one");
+    answer_at(groups[4], cycle + 2, 0);
+    answer_at(groups[5], cycle + 3, 9);
+
+    // Duplicates: back-to-back, soon after and later
+    word = host.response_word({1'b0, groups[6].index}, 4'd0, groups[6].pasid);
+    void'(host.inject(word, cycle + 10));
+    void'(host.inject(word, cycle + 11));
+    void'(host.inject(word, cycle + 25));
+    word = host.response_word({1'b0, groups[7].index}, 4'd2, groups[7].pasid);
+    void'(host.inject(word, cycle + 12));
+    void'(host.inject(word, cycle + 14));
+    wait_clk(60);
+
+    // Stale responses to groups answered long before
+    for (int k = 0; k < 4; k++) begin
+      word = host.response_word({1'b0, groups[k].index}, 4'd0, groups[k].pasid);
+      void'(host.inject(word, cycle + 1 + k * 3));
+    end
+    wait_idle(500, "responses");
+    if (model.unexpected != 10)
+      model.error($sformatf("bench sent %0d unexpected responses, 10 intended", model.unexpected));
+    if (model.error_replays != 5 * 4)
+      model.error($sformatf("%0d error completions, 20 expected", model.error_replays));
+    ahb_poll(ADDR_COUNTS, 32'hFFFF, 32'(model.unexpected), "unexpected response count");
+    ahb_poll(ADDR_STATUS, 32'h10, 32'h10, "unexpected response flag");
+    ahb_poll(ADDR_COUNTS, 32'h3F_0000, 32'h0, "no open group");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: limits
+  // ---------------------------------------------------------------------------
+  task automatic test_limits();
+    logic [31:0] data;
+    int          first;
+    int          opened;
+    watchdog_limit = 14000;
+    bring_up();
+
+    // Full coalescing table: distinct pages with no response
+    host.hold = 1;
+    first = model.requests_total;
+    for (int c = 0; c < 4; c++)
+      for (int k = 0; k < 12; k++)
+        void'(send_fault(c, k % 4, k / 4, PASID_A, 36'h6000 + 36'(c * 16 + k), 3'b001));
+    wait_clk(400);
+    opened = model.requests_total - first;
+    $display("INFO limits: %0d groups open with a full coalescing table", opened);
+    if (opened < 24 || opened > 40)
+      model.error($sformatf("full coalescing table holds %0d groups, 24 to 40 expected", opened));
+    ahb_poll(ADDR_COUNTS, 32'h3F_0000, 32'(opened) << 16, "open groups of a full table");
+    host.delay_min = 2;
+    host.delay_max = 30;
+    host.release_held(cycle + 1, 3);
+    host.hold = 0;
+    wait_idle(2000, "full table");
+    ahb_poll(ADDR_COUNTS, 32'h3F_0000, 32'h0, "open groups after the full table");
+
+    // Long backpressure on pcie_req_ready
+    request_low_until = cycle + 400;
+    for (int c = 0; c < 4; c++)
+      for (int k = 0; k < 6; k++)
+        send_run(c, k % 4, k / 4, PASID_B, 36'h6100 + 36'(c * 8 + k), 2);
+    wait_idle(1500, "request backpressure");
+
+    // Long backpressure on every rpl_ready, then random
+    host.delay_min = 2;
+    host.delay_max = 10;
+    for (int c = 0; c < 4; c++) begin
+      ready_low_until[c] = cycle + 400;
+      for (int k = 0; k < 8; k++)
+        send_run(c, k % 4, k / 4, PASID_C, 36'h6200 + 36'(k % 3), 5);
+    end
+    wait_clk(420);
+    for (int c = 0; c < 4; c++)
+      ready_percent[c] = 50;
+    wait_idle(1500, "replay backpressure");
+    for (int c = 0; c < 4; c++)
+      ready_percent[c] = 100;
+
+    // Full replay queues under the 120-descriptor rule, with replays that fault again
+    host.hold = 1;
+    for (int e = 0; e < 2; e++)
+      for (int s = 0; s < 4; s++) begin
+        send_run(0, e, s, PASID_A, 36'h6300 + 36'(e), 29);
+        send_run(1, e + 2, s, PASID_A, 36'h6302 + 36'(e), 29);
+      end
+    wait_clk(700);
+    $display("INFO limits: %0d descriptors stored with full replay queues",
+             model.accepted_total - model.replayed_total);
+    refault_engines  = 16'h00C3;
+    refault_percent  = 25;
+    refault_depth    = 3;
+    refault_new_page = 1;
+    host.delay_min   = 5;
+    host.delay_max   = 40;
+    host.release_held(cycle + 1, 2);
+    host.hold = 0;
+    wait_idle(6000, "full replay queues");
+    refault_percent = 0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: reset of clk alone
+  // ---------------------------------------------------------------------------
+  task automatic start_traffic(input int percent);
+    traffic_on      = 1;
+    traffic_percent = percent;
+    parked_percent  = 50;
+    page_pool       = 10;
+    page_base       = 36'h7000;
+    host.delay_min  = 4;
+    host.delay_max  = 40;
+    host.code_mode  = pri_host::CODE_RANDOM;
+    host.fail_percent = 10;
+  endtask
+
+  task automatic test_clk_reset();
+    pri_fault    fault;
+    pri_response response;
+    bit [63:0]   word;
+    logic [63:0] entry;
+    logic        failed;
+    int          stale;
+    int          accepted;
+    watchdog_limit = 9000;
+    bring_up();
+    start_traffic(70);
+    wait_clk(400);
+
+    // Reset in mid-traffic with an indirect read and a configuration write inside it
+    clk_reset_assert();
+    wait_clk(2);
+    traffic_on = 0;
+    wait_clk(30);
+    ahb_poll(ADDR_STATUS, 32'h2, 32'h2, "core in reset");
+    table_read(8'd5, entry, failed);
+    if (failed !== 1'b1)
+      model.error("indirect read during a clk reset completed without error");
+    ahb_write(ADDR_CTRL, 32'h1);
+    ahb_poll(ADDR_STATUS, 32'h8, 32'h8, "configuration write cancelled by the clk reset");
+    stale = 0;
+    foreach (model.stale[k])
+      if (stale < 3) begin
+        word     = host.response_word({1'b0, model.stale[k].index}, 4'd0, model.stale[k].pasid);
+        response = host.inject(word, 0);
+        response.offer_in_reset = 1;
+        stale++;
+      end
+    word     = host.response_word(9'h1FF, 4'd0, PASID_A);
+    response = host.inject(word, 0);
+    response.offer_in_reset = 1;
+    fault = send_fault(2, 1, 1, PASID_B, 36'h7F00, 3'b011);
+    fault.offer_in_reset = 1;
+    expect_disabled = 1;
+    accepted = model.accepted_total;
+    clk_reset_release();
+    wait_clk(200);
+    if (model.accepted_total != accepted)
+      model.error("fault accepted after a clk reset before the core was enabled");
+    ahb_check(ADDR_STATUS, 32'hB, 32'h8, "after clk reset: disabled, out of reset, write cancelled");
+    ahb_poll(ADDR_COUNTS, 32'hFFFF, 32'(stale + 1), "stale responses after the clk reset");
+    ahb_write(ADDR_CLEAR, 32'h1);
+    ahb_poll(ADDR_STATUS, 32'h8, 32'h0, "cancelled flag cleared");
+    expect_disabled = 0;
+    enable_core(1'b1);
+    wait_clk(30);
+    if (model.accepted_total == accepted)
+      model.error("fault offered across the clk reset never accepted after enable");
+    start_traffic(70);
+    wait_clk(300);
+
+    // Configuration write still in its handshake when rst_n falls
+    ahb_write(ADDR_CTRL, 32'h1);
+    #(period_ns * 0.4 * 1ns);
+    rst_n = 1'b0;
+    wait_clk(2);
+    traffic_on = 0;
+    wait_clk(30);
+    expect_disabled = 1;
+    clk_reset_release();
+    wait_clk(150);
+    ahb_check(ADDR_STATUS, 32'h3, 32'h0, "pending write across clk reset left the core disabled");
+    expect_disabled = 0;
+    ahb_write(ADDR_CLEAR, 32'h1);
+    enable_core(1'b1);
+    start_traffic(60);
+    wait_clk(300);
+    traffic_on = 0;
+    wait_idle(2000, "clk reset");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: reset of hclk alone
+  // ---------------------------------------------------------------------------
+  task automatic test_hclk_reset();
+    logic [31:0] data;
+    int          accepted;
+    pri_group    group;
+    watchdog_limit = 9000;
+    bring_up();
+    start_traffic(70);
+    wait_clk(300);
+
+    // Reset during an indirect read and status polling
+    @(negedge hclk);
+    ahb_address(ADDR_PRG_INDEX, 1'b1);
+    @(negedge hclk);
+    ahb_idle();
+    ahb_hwdata = 32'h3;
+    @(negedge hclk);
+    hrst_n   = 1'b0;
+    accepted = model.accepted_total;
+    repeat (6) @(negedge hclk);
+    if (model.accepted_total == accepted)
+      model.error("fault ports stopped during the hclk reset");
+
+    // AHB access in the first cycle after hrst_n rises
+    hrst_n = 1'b1;
+    ahb_address(ADDR_ID, 1'b0);
+    @(negedge hclk);
+    ahb_idle();
+    data = ahb_hrdata;
+    if (data !== BLOCK_ID)
+      model.error($sformatf("ID read in the first cycle after hrst_n reads %h", data));
+    ahb_poll(ADDR_STATUS, 32'h1, 32'h1, "core still enabled after the hclk reset");
+    accepted = model.accepted_total;
+    wait_clk(200);
+    if (model.accepted_total == accepted)
+      model.error("fault ports stopped after the hclk reset");
+
+    // Indirect read after the hclk reset
+    group = null;
+    foreach (model.all_groups[k])
+      if (model.all_groups[k].answered && model.cycle - model.all_groups[k].response_cycle > 20)
+        group = model.all_groups[k];
+    if (group != null)
+      check_table(group, 0, 16'h0);
+    else
+      model.error("hclk reset: no answered group to read back");
+
+    // Second hclk reset with the status mirror busy
+    repeat (3) begin
+      ahb_check(ADDR_ID, 32'hFFFF_FFFF, BLOCK_ID, "ID");
+      @(negedge hclk);
+      hrst_n = 1'b0;
+      repeat (5) @(negedge hclk);
+      hrst_n = 1'b1;
+      ahb_address(ADDR_STATUS, 1'b0);
+      @(negedge hclk);
+      ahb_idle();
+      ahb_poll(ADDR_STATUS, 32'h1, 32'h1, "core enabled after repeated hclk resets");
+    end
+    traffic_on = 0;
+    wait_idle(2000, "hclk reset");
+    ahb_poll(ADDR_COUNTS, 32'hFFFF, 32'(model.unexpected), "unexpected count after hclk resets");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: registers
+  // ---------------------------------------------------------------------------
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [11:0] unmapped [9];
+    pri_fault    fault;
+    pri_group    group;
+    pri_group    failed_group;
+    bit [63:0]   word;
+    int          first;
+    watchdog_limit = 12000;
+    unmapped = '{12'h014, 12'h018, 12'h01C, 12'h030, 12'h034, 12'h040, 12'h100, 12'h7FC, 12'hFFC};
+    reset_both();
+
+    // Reset values and unmapped offsets
+    ahb_check(ADDR_ID, 32'hFFFF_FFFF, BLOCK_ID, "ID");
+    ahb_check(ADDR_CTRL, 32'h1, 32'h0, "CTRL after reset");
+    ahb_poll(ADDR_STATUS, 32'h3F, 32'h0, "STATUS after reset");
+    ahb_check(ADDR_COUNTS, 32'h3F_FFFF, 32'h0, "COUNTS after reset");
+    foreach (unmapped[k]) begin
+      ahb_write(unmapped[k], 32'hFFFF_FFFF);
+      ahb_check(unmapped[k], 32'hFFFF_FFFF, 32'h0, "unmapped offset");
+    end
+    ahb_write(ADDR_ID, 32'h0);
+    ahb_check(ADDR_ID, 32'hFFFF_FFFF, BLOCK_ID, "ID after a write");
+    ahb_check(ADDR_CTRL, 32'h1, 32'h0, "CTRL after unmapped writes");
+
+    // Disabled core accepts no fault
+    expect_disabled = 1;
+    fault = send_fault(0, 0, 0, PASID_A, 36'h8000, 3'b001);
+    wait_clk(60);
+    if (model.accepted_total != 0)
+      model.error("fault accepted while the core is disabled");
+    expect_disabled = 0;
+
+    // Enable, disable with a group open, answer it while disabled
+    host.hold = 1;
+    enable_core(1'b1);
+    ahb_check(ADDR_CTRL, 32'h1, 32'h1, "CTRL reads back");
+    ahb_poll(ADDR_STATUS, 32'h4, 32'h0, "no write pending");
+    wait_requests(1, 100, "enabled core");
+    enable_core(1'b0);
+    expect_disabled = 1;
+    fault = send_fault(1, 1, 1, PASID_A, 36'h8001, 3'b001);
+    wait_clk(40);
+    host.release_held(cycle + 1, 1);
+    host.hold = 0;
+    for (int k = 0; k < 100 && model.replayed_total == 0; k++)
+      wait_clk(1);
+    if (model.replayed_total != 1)
+      model.error("no replay while the core is disabled");
+    if (model.accepted_total != 1)
+      model.error("fault accepted while the core is disabled");
+    expect_disabled = 0;
+    enable_core(1'b1);
+    wait_idle(300, "enable");
+
+    // Indirect PRG table reads of open, successful and failed groups
+    host.hold = 1;
+    first = model.requests_total;
+    void'(send_fault(0, 0, 2, PASID_C, 36'h8100, 3'b001, cycle + 6));
+    void'(send_fault(1, 1, 2, PASID_C, 36'h8100, 3'b010, cycle + 6));
+    void'(send_fault(2, 2, 2, PASID_C, 36'h8100, 3'b001, cycle + 6));
+    void'(send_fault(3, 3, 3, PASID_C, 36'h8101, 3'b100));
+    wait_requests(first + 2, 100, "table groups");
+    wait_clk(20);
+    group        = take_held(PASID_C, 36'h8100);
+    failed_group = take_held(PASID_C, 36'h8101);
+    check_table(group, 3, 16'h0421);
+    void'(send_fault(3, 3, 2, PASID_C, 36'h8100, 3'b001));
+    wait_clk(30);
+    answer_at(group, cycle + 1, 0);
+    answer_at(failed_group, cycle + 2, 15);
+    wait_clk(30);
+    check_table(group, 4, 16'h8421);
+    check_table(failed_group, 1, 16'h8000);
+    ahb_write(ADDR_PRG_INDEX, 32'h1A5);
+    ahb_check(ADDR_PRG_INDEX, 32'hFF, 32'hA5, "PRG_INDEX reads back");
+    ahb_poll(ADDR_PRG_STAT, 32'h3, 32'h1, "indirect read done without error");
+    ahb_check(ADDR_STATUS, 32'h20, 32'h0, "indirect read not busy");
+    host.hold = 0;
+    wait_idle(300, "table");
+
+    // Open group count and unexpected response count
+    host.hold = 1;
+    first = model.requests_total;
+    for (int k = 0; k < 5; k++)
+      send_run(k % 4, 0, 3, PASID_B, 36'h8200 + 36'(k), 1);
+    wait_requests(first + 5, 200, "open groups");
+    ahb_poll(ADDR_COUNTS, 32'h3F_0000, 32'h5_0000, "five open groups");
+    host.release_held(cycle + 1, 1);
+    host.hold = 0;
+    wait_idle(300, "open groups");
+    ahb_poll(ADDR_COUNTS, 32'h3F_0000, 32'h0, "no open group");
+    ahb_check(ADDR_STATUS, 32'h10, 32'h0, "no unexpected response");
+    word = host.response_word(9'h100, 4'd0, PASID_B);
+    void'(host.inject(word, cycle + 1));
+    wait_clk(10);
+    ahb_poll(ADDR_COUNTS, 32'hFFFF, 32'h1, "one unexpected response");
+    ahb_poll(ADDR_STATUS, 32'h10, 32'h10, "unexpected response flag");
+    ahb_write(ADDR_CLEAR, 32'h1);
+    ahb_check(ADDR_STATUS, 32'h19, 32'h11, "CLEAR leaves other status");
+
+    // Core in reset, and the state a clk reset leaves
+    clk_reset_assert();
+    ahb_poll(ADDR_STATUS, 32'h2, 32'h2, "core in reset flag");
+    clk_reset_release();
+    ahb_poll(ADDR_STATUS, 32'h13, 32'h0, "core out of reset, disabled, unexpected flag cleared");
+    ahb_poll(ADDR_COUNTS, 32'h3F_FFFF, 32'h0, "counts after clk reset");
+    enable_core(1'b1);
+    void'(send_fault(2, 3, 0, PASID_A, 36'h8300, 3'b001));
+    wait_idle(300, "after clk reset");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: random mix
+  // ---------------------------------------------------------------------------
+  task automatic test_random();
+    bit [63:0] word;
+    watchdog_limit = 14000;
+    bring_up();
+    start_traffic(random.range(40, 90));
+    page_pool              = random.range(4, 16);
+    host.delay_min         = 2;
+    host.delay_max         = random.range(10, 80);
+    host.fail_percent      = 15;
+    host.duplicate_percent = 5;
+    refault_engines        = 16'hFFFF;
+    refault_percent        = 5;
+    refault_depth          = 2;
+    refault_new_page       = 0;
+    for (int phase = 0; phase < 10; phase++) begin
+      traffic_percent       = random.range(20, 95);
+      parked_percent        = random.range(20, 80);
+      request_ready_percent = random.range(50, 100);
+      for (int c = 0; c < 4; c++) begin
+        ready_percent[c] = random.chance(30) ? 100 : random.range(30, 100);
+        if (random.chance(15))
+          ready_low_until[c] = cycle + random.range(20, 200);
+      end
+      if (random.chance(15))
+        request_low_until = cycle + random.range(20, 150);
+      if (random.chance(50)) begin
+        word = host.response_word(random.chance(50) ? 9'(256 + random.range(0, 255)) :
+                                  9'(random.range(0, 255)), 4'(random.range(0, 15)),
+                                  random.chance(50) ? PASID_UNUSED : PASID_A);
+        if (word[8] == 1'b0)
+          word[RSP_PASID_LSB +: PASID_W] = PASID_UNUSED;
+        void'(host.inject(word, cycle + 1));
+      end
+      wait_clk(500);
+    end
+    traffic_on            = 0;
+    refault_percent       = 0;
+    request_ready_percent = 100;
+    request_low_until     = 0;
+    for (int c = 0; c < 4; c++) begin
+      ready_percent[c]   = 100;
+      ready_low_until[c] = 0;
+    end
+    wait_idle(3000, "random drain");
+    ahb_poll(ADDR_COUNTS, 32'h3F_FFFF, 32'(model.unexpected), "unexpected count, no open group");
+    $display("INFO random: %0d duplicates, %0d nested faults", host.duplicates, refaults);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run
+  // ---------------------------------------------------------------------------
+  initial begin
+    clk             = 1'b0;
+    hclk            = 1'b0;
+    rst_n           = 1'b0;
+    hrst_n          = 1'b0;
+    flt_valid       = 4'h0;
+    rpl_ready       = 4'h0;
+    pcie_req_ready  = 1'b0;
+    pcie_rsp_valid  = 1'b0;
+    pcie_rsp_data   = '0;
+    ahb_hsel        = 1'b0;
+    ahb_haddr       = '0;
+    ahb_htrans      = 2'b00;
+    ahb_hwrite      = 1'b0;
+    ahb_hsize       = 3'b010;
+    ahb_hwdata      = '0;
+    ahb_hready      = 1'b1;
+    scan_en         = 1'b0;
+    scan_in         = '0;
+    foreach (flt_data[c])
+      flt_data[c] = '0;
+
+    cycle                   = 0;
+    watchdog_limit          = 20000;
+    bench_active            = 0;
+    in_reset                = 0;
+    reset_edges             = 0;
+    expect_disabled         = 0;
+    hclk_checks             = 0;
+    hreset_edges            = 0;
+    next_id                 = 0;
+    request_ready_percent   = 100;
+    request_low_until       = 0;
+    refault_percent         = 0;
+    refault_engines         = 16'h0;
+    refault_depth           = 0;
+    refault_new_page        = 0;
+    refaults                = 0;
+    refault_page            = 36'h9_0000;
+    traffic_on              = 0;
+    traffic_percent         = 0;
+    parked_percent          = 0;
+    page_pool               = 1;
+    page_base               = 36'h7000;
+    measure_on              = 0;
+    probe_request           = 0;
+    probe_replay            = 0;
+    probe_request_start     = 0;
+    probe_replay_start      = 0;
+    probe_replay_cluster    = 0;
+    latency_request_max     = 0;
+    latency_replay_max      = 0;
+    latency_request_samples = 0;
+    latency_replay_samples  = 0;
+    foreach (ready_percent[c]) begin
+      ready_percent[c]   = 100;
+      ready_low_until[c] = 0;
+      measure_count[c]   = 0;
+      measure_first[c]   = 0;
+      measure_last[c]    = 0;
+    end
+
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.1428;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 0;
+    random = new(64'(seed) * 64'd7919 + 64'(test_name.len()));
+    model  = new();
+    host   = new(random);
+    foreach (driver[c])
+      driver[c] = new();
+
+    fork
+      forever #(period_ns / 2.0 * 1ns) clk = ~clk;
+      begin
+        #(HCLK_OFFSET_NS * 1ns);
+        forever #(HCLK_HALF_NS * 1ns) hclk = ~hclk;
+      end
+    join_none
+
+    $display("INFO test %s seed %0d clk period %0.4f ns", test_name, seed, period_ns);
+    case (test_name)
+      "workload":   test_workload();
+      "latency":    test_latency();
+      "coalesce":   test_coalesce();
+      "runs":       test_runs();
+      "responses":  test_responses();
+      "limits":     test_limits();
+      "clk_reset":  test_clk_reset();
+      "hclk_reset": test_hclk_reset();
+      "registers":  test_registers();
+      "random":     test_random();
+      default:      model.error($sformatf("unknown test %s", test_name));
+    endcase
+
+    model.final_check();
+    $display("INFO %s: accepted %0d replayed %0d requests %0d responses %0d unexpected %0d", test_name,
+             model.accepted_total, model.replayed_total, model.requests_total, model.responses_total,
+             model.unexpected);
+    $display("INFO %s: error completions %0d released joins %0d unplaced %0d engine-run parked %0d cycles %0d",
+             test_name, model.error_replays, model.released_joins, model.ambiguous_total,
+             driver[0].dropped + driver[1].dropped + driver[2].dropped + driver[3].dropped, cycle);
+    if (model.errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", model.errors);
+    $finish;
+  end
+
+endmodule
