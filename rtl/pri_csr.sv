@@ -90,6 +90,9 @@ module pri_csr
   logic                 read_queued_next;
   logic                 read_req;
   logic                 read_req_next;
+  logic                 read_dropped;
+  logic                 read_dropped_next;
+  logic                 read_overtaken;
   logic                 read_done;
   logic                 read_done_next;
   logic                 read_error;
@@ -122,6 +125,8 @@ module pri_csr
   logic                 read_req_sync;
   logic                 mirror_req_sync;
   logic                 core_in_reset;
+  logic [2:0]           settle_count;
+  logic                 settled;
   logic                 config_armed;
   logic                 config_take;
   logic                 config_ack;
@@ -252,7 +257,7 @@ module pri_csr
   // A request in flight ends only on the clk side's answer, so that a write
   // counted as cancelled can never have been taken after a core reset.
   assign config_launch = config_queued & ~config_req & ~config_ack_sync & ~config_nack_sync
-                       & ~core_in_reset_sync;
+                       & ~core_in_reset_sync & settled;
   assign config_cancel = (config_queued & core_in_reset_sync)
                        | (config_req & config_nack_sync & ~config_ack_sync);
 
@@ -288,13 +293,17 @@ module pri_csr
   // ---------------------------------------------------------------------------
   // Indirect PRG table read, hclk side
   // ---------------------------------------------------------------------------
-  assign read_launch  = read_queued & ~read_req & ~read_ack_sync & ~read_nack_sync
-                      & ~core_in_reset_sync;
-  assign read_fail    = (read_queued & core_in_reset_sync)
-                      | (read_req & ~read_queued & ~read_ack_sync & (read_nack_sync | core_in_reset_sync));
 
-  // Data of a read that a newer index write overtook is dropped
-  assign read_capture = read_req & read_ack_sync & ~read_queued;
+  // As for the configuration write, a request in flight ends only on the clk
+  // side's answer, so that a late acknowledge can never complete a newer read.
+  assign read_launch    = read_queued & ~read_req & ~read_ack_sync & ~read_nack_sync
+                        & ~core_in_reset_sync & settled;
+
+  // The answer to a read that a newer index write overtook is dropped
+  assign read_overtaken = read_dropped | index_write;
+  assign read_capture   = read_req & read_ack_sync & ~read_overtaken;
+  assign read_fail      = (read_queued & core_in_reset_sync)
+                        | (read_req & read_nack_sync & ~read_ack_sync & ~read_overtaken);
 
   assign prg_index_next = index_write ? ahb_hwdata[TAG_W-1:0] : prg_index;
 
@@ -309,10 +318,19 @@ module pri_csr
 
   always_comb begin
     read_req_next = read_req;
-    if (read_req & (read_ack_sync | read_nack_sync | core_in_reset_sync)) begin
+    if (read_req & (read_ack_sync | read_nack_sync)) begin
       read_req_next = 1'b0;
     end else if (read_launch) begin
       read_req_next = 1'b1;
+    end
+  end
+
+  always_comb begin
+    read_dropped_next = read_dropped;
+    if (index_write) begin
+      read_dropped_next = 1'b1;
+    end else if (read_launch) begin
+      read_dropped_next = 1'b0;
     end
   end
 
@@ -334,17 +352,36 @@ module pri_csr
   // ---------------------------------------------------------------------------
   // Status mirror, hclk side
   // ---------------------------------------------------------------------------
-  assign mirror_launch  = ~mirror_req & ~mirror_ack_sync & ~mirror_nack_sync & ~core_in_reset_sync;
+  assign mirror_launch  = ~mirror_req & ~mirror_ack_sync & ~mirror_nack_sync & ~core_in_reset_sync
+                        & settled;
   assign mirror_capture = mirror_req & mirror_ack_sync;
 
   always_comb begin
     mirror_req_next = mirror_req;
-    if (mirror_req & (mirror_ack_sync | mirror_nack_sync | core_in_reset_sync)) begin
+    if (mirror_req & (mirror_ack_sync | mirror_nack_sync)) begin
       mirror_req_next = 1'b0;
     end else if (mirror_launch) begin
       mirror_req_next = 1'b1;
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Settling after an hclk reset
+  // ---------------------------------------------------------------------------
+  // An hclk reset drops a request that the clk side may already be
+  // answering, and that answer can still be in the synchronizers when the
+  // reset ends. No handshake starts until seven hclk cycles after the reset,
+  // which covers the clk side's reply to the dropped request and both
+  // synchronizer delays.
+  always_ff @(posedge hclk) begin
+    if (!hrst_n) begin
+      settle_count <= '0;
+    end else if (!settled) begin
+      settle_count <= settle_count + 3'd1;
+    end
+  end
+
+  assign settled = &settle_count;
 
   // ---------------------------------------------------------------------------
   // hclk control registers
@@ -358,6 +395,7 @@ module pri_csr
       prg_index       <= '0;
       read_queued     <= 1'b0;
       read_req        <= 1'b0;
+      read_dropped    <= 1'b0;
       read_done       <= 1'b0;
       read_error      <= 1'b0;
       mirror_req      <= 1'b0;
@@ -369,6 +407,7 @@ module pri_csr
       prg_index       <= prg_index_next;
       read_queued     <= read_queued_next;
       read_req        <= read_req_next;
+      read_dropped    <= read_dropped_next;
       read_done       <= read_done_next;
       read_error      <= read_error_next;
       mirror_req      <= mirror_req_next;
@@ -448,7 +487,7 @@ module pri_csr
         read_word[2] = config_queued_next | config_req_next;
         read_word[3] = write_cancelled_next;
         read_word[4] = mirror_status[MIRROR_SEEN_BIT];
-        read_word[5] = read_queued_next | read_req_next;
+        read_word[5] = read_queued_next | (read_req_next & ~read_dropped_next);
       end
       ADDR_COUNTS: begin
         read_word[MIRROR_COUNTS_W-1:0] = mirror_status[MIRROR_COUNTS_W-1:0];

@@ -88,7 +88,7 @@ module pri_intake
     end
   end
 
-  // Port register, cleared from the first reset stage on
+  // Port register, reset from port_rst one cycle ahead of the core reset
   always_ff @(posedge clk) begin
     if (rst || port_rst) begin
       ready_q <= 1'b0;

@@ -432,7 +432,7 @@ module pri_sequencer
     assign queue_q[i] = data_q;
   end
 
-  // Entry 0 drives rpl_valid, a port register cleared from the first reset stage on
+  // Entry 0 drives rpl_valid, a port register reset from port_rst one cycle ahead of the core reset
   always_ff @(posedge clk) begin
     if (rst || port_rst) begin
       queue_valid_q[0] <= 1'b0;
