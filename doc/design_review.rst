@@ -1,0 +1,266 @@
+..
+   ---------------------------------------------------------------------------
+   design_review.rst   Plan review findings and their fixes
+   ---------------------------------------------------------------------------
+
+============================
+Waddington-PRI Design Review
+============================
+
+The plan was reviewed before design work, from the requirements and the plan
+alone. Findings OP-1 to OP-5 concern ordinary operation, LIM-1 to LIM-5 limits,
+errors and mode changes, and BUD-1 to BUD-3 the budgets. A second review of
+the plan gave cases R2-1 to R2-6. The specification written from the fixed
+plan was then reviewed in the same way and gave cases S-1 to S-7, which led
+to the present revision of the design. Each finding below held for the
+document reviewed and is fixed in the Waddington-PRI Specification and the
+Waddington-PRI Interface. Severity is high where the design would fail a
+requirement or sign-off, and medium where it would lose rate or margin.
+
+The table below gives each finding with the test or run that covers it. Bench
+runs are named by their test, and the message model and pipeline model run
+under make model. Both models describe the coalescing, free and index rules
+as they stood before this revision (retry, pending counters, and an index
+kept while a stream holds its tag). They are therefore not named for the rows
+whose fix this revision changed, and those rows rest on the bench runs. A case
+that no bench run reaches is said so in its row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 7 33 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - OP-1
+     - A parked descriptor one cycle behind a new fault of its stream sees the
+       stream before the fault has a tag, and is replayed first or with a
+       stale tag. Two faults of one stream in consecutive cycles can both pass
+       the two-run check.
+     - high
+     - Tags, run counts and the third-run check are decided at resolve. The
+       core corrects the cluster's flags for its own resolve of the cycle
+       before, and the cluster appends or starts a run from its exact state.
+     - test=runs, pipeline model
+   * - OP-2
+     - A join whose SRAM write waits behind a long drain misses its group's
+       release, or a walk reads the slot before it is written.
+     - high
+     - Writes have priority over reads. The stream context is updated with
+       the write, and a walk stops at the run boundary.
+     - test=responses
+   * - OP-3
+     - A walk reads the PRG table for its tail run's state in the cycles of
+       that group's response, sees it open, and the broadcast passes the
+       stream by.
+     - high
+     - The broadcast is compared with the unreleased head and tail runs of
+       every context, and each run keeps its released flag and code. The
+       table is never read for control.
+     - test=responses, pipeline model
+   * - OP-4
+     - Every replayed descriptor costs a write and a read of a single-port
+       SRAM, so a cluster with one streaming engine replays at most once
+       every two cycles.
+     - high
+     - The throughput figure is defined as the drain rate of stored released
+       descriptors, and the workload drains queues filled before it.
+     - test=workload (replay_mdesc_per_s)
+   * - OP-5
+     - A walk sees a run's end only after reading past it, and a released
+       tail run needs a table read, so short runs halve the rate.
+     - medium
+     - The context keeps the first slot of the tail run, and the walk stops
+       there.
+     - test=workload with one-descriptor runs
+   * - LIM-1
+     - A fault joins a group in the cycle its response is matched, and the
+       one-time release misses it. The stream hangs.
+     - high
+     - Joins and closes are resolved in one stage. A later join is released
+       at once, and the broadcast also compares the result of its own cycle.
+       A parked descriptor for an empty stream is released at once with the
+       last outcome.
+     - test=coalesce, message model
+   * - LIM-2
+     - After a reset of clk alone the indices look free while the host still
+       holds them, so an old response releases a new group.
+     - high
+     - The core stays disabled after a clk reset until software enables it,
+       once the host holds no earlier Page Request. Responses must match
+       index and PASID.
+     - test=clk_reset
+   * - LIM-3
+     - The kit's macro models OR a write into the old word and drive X after
+       an idle cycle, so a reused slot reads wrong.
+     - high
+     - Both macros are simulated with the project's own models, which have
+       an ordinary write. The read register captures in the cycle after the
+       read, and the output queue absorbs a falling rpl_ready.
+     - own models in every simulation, slot reuse in test=workload
+   * - LIM-4
+     - An AHB transfer in the first cycle after hrst_n rises meets a
+       synchronizer that still holds the slave in reset, and is lost.
+     - high
+     - hrst_n is timed as an hclk input and used directly as the synchronous
+       reset of the hclk domain.
+     - test=hclk_reset
+   * - LIM-5
+     - After a reset of one domain the register file shows a value that the
+       core has lost, an hclk reset fakes a handshake toggle, and an indirect
+       read during a clk reset hangs the bus.
+     - high
+     - The configuration lives only in clk registers, written by a four-phase
+       handshake and shown through a status mirror. Indirect reads are posted
+       and complete with an error while the core is in reset.
+     - test=clk_reset, test=hclk_reset, test=registers
+   * - BUD-1
+     - Four macro pairs with 25 um channels take 233.8 um of a 234.6 um core
+       and leave no room for 2 um halos.
+     - high
+     - Channels are 20 um. A pair is 53.44 um and the band about 214 um.
+     - floorplan check script (CI)
+   * - BUD-2
+     - M7 is vertical only, so the trunk cannot run east on it, and a trunk
+       ending at the core center lands in the SRAM band. A 100 ps trunk and a
+       250 ps tree leave nothing for the ECO.
+     - medium
+     - The trunk runs east on M6 and north on M7 to a point under the band.
+       The trunk is held to 100 ps and the tree to 220 ps, which keeps 30 ps.
+     - clock insertion and skew script
+   * - BUD-3
+     - IR drop planned at the typical corner is 23% worse relative to the
+       supply at SS, 0.63 V. In the worked case 2.74% became 3.39%.
+     - medium
+     - The drop is judged at SS with currents at 0.63 V, and the limits set
+       the power corner to SS.
+     - sign-off ir check
+   * - R2-1
+     - A fault's registered hit is on an entry that was freed one cycle
+       before. The fault joins a group whose release has passed, or a group
+       of another page, and its stream hangs.
+     - high
+     - Each fault is compared once, on entry to its port's resolve queue. A
+       queued hit pins its entry, and an allocation converts the queued
+       misses on its key in the next cycle. A hit recorded in the cycle in
+       which its entry is freed is recorded as a miss.
+     - test=coalesce
+   * - R2-2
+     - With a full replay queue a replayed descriptor faults again and must
+       go back through a fault port that is blocked by descriptors waiting
+       for slots. The engine stops taking replays and no slot is freed.
+     - high
+     - Port rule. Each engine has at most 120 descriptors stored or replayed
+       and not yet executed, so a returned descriptor always finds a slot
+       under the exact slot check of S-3.
+     - test=limits
+   * - R2-3
+     - A replayed descriptor that faults again starts a new run, and later
+       descriptors of its stream are appended around it out of their
+       original order.
+     - high
+     - Port rule. After a replayed descriptor faults again, its engine sends
+       no new descriptor of that stream until every earlier one has been
+       replayed and, where needed, returned.
+     - test=runs, message model
+   * - R2-4
+     - Runs that start after their broadcast read their page from the
+       single-port PRG table, so one-descriptor runs in four clusters drain
+       at about a quarter of the rate.
+     - high
+     - Each run's page is kept in the stream context (4,608 flops, added to
+       the area estimate). The table is never read for control.
+     - test=workload with one-descriptor runs
+   * - R2-5
+     - Faults on one page accepted in consecutive cycles resolve several
+       cycles apart when a port is held. The answered entry is freed in
+       between and the second fault sends a second Page Request.
+     - high
+     - A queued fault pins the entry it hit, or is converted by the
+       allocation of its key and pins the new entry. An entry is freed only
+       when no queued fault pins it.
+     - test=coalesce
+   * - R2-6
+     - A CTRL write whose handshake request is high when rst_n falls
+       completes after the reset and enables the core while old Page
+       Requests are still with the host.
+     - high
+     - The clk side refuses a request that it sees in reset, or before it
+       has seen the request low after the reset. The hclk side ends a sent
+       request only on an acknowledge or a refusal, and a refused or unsent
+       write is cancelled and sets STATUS[3].
+     - test=clk_reset, test=registers
+   * - S-1
+     - The pending-counter free rule with a full table. Every entry is open,
+       and 16 faults on new pages wait for an entry. Each answered entry
+       loads its pending counters with these waiting faults, which resolve
+       only after an entry is freed, so no entry is ever freed.
+     - high
+     - Pins replace the pending counters. Only queued faults that hit an
+       entry keep it, so at most 16 entries are pinned, and with at least
+       24 entries a waiting miss finds one once groups are answered.
+     - test=limits (full coalescing table)
+   * - S-2
+     - Index reuse behind a released run. An index is reused while a stream
+       still stores a released run with that tag, and a fault of the new
+       group on that stream is appended to the old run and replayed with the
+       old code before its page is mapped. Keeping the index busy instead
+       lets one stream's released run hold it for as long as the host
+       delays that stream's head run.
+     - high
+     - A descriptor appends only when it is parked behind stored
+       descriptors, or when its group is not answered and the tail run is
+       unreleased with the same tag. The broadcast matches only unreleased
+       runs. Released runs are never matched again, so an index is reused
+       as soon as its coalescing entry is freed.
+     - test=runs, test=random. No bench run reuses an index while a
+       released run with it is stored, because reuse needs all 256 indices
+       to pass.
+   * - S-3
+     - The slot check asks for two free slots. Two engines of a pair at 120
+       descriptors need all 240 slots, and a returned descriptor that needs
+       the last slot holds its port while the stored descriptors wait for
+       its group.
+     - high
+     - The slot check is exact. A fault is held only when its SRAM has no
+       free slot after the writes already in flight.
+     - test=limits (full replay queues)
+   * - S-4
+     - A duplicate PRG Response one cycle after the first passes the R0
+       compare while the first marks the entry answered. Both answer the
+       group, the code is overwritten and the open-group count falls twice.
+     - high
+     - R1 takes a matched entry that is already answered as unexpected.
+     - test=responses, test=random
+   * - S-5
+     - An allocation write waits in its buffer behind a burst of response
+       writes, the response write for the same index is made first, and the
+       allocation write then returns the entry to state open.
+     - high
+     - A response write for an index drops a buffered allocation write for
+       that index, because the response write carries every field.
+     - test=registers (table contents). No bench run delays an allocation
+       write until its own response.
+   * - S-6
+     - The port handshake registers reset from the first synchronizer stage.
+       That stage can be metastable, and its fan-out to the port registers
+       breaks the synchronizer's structure.
+     - high
+     - The port handshake registers reset from the synchronizer's output,
+       and the rest of the clk logic one register later. The stages feed
+       nothing else.
+     - test=clk_reset, sign-off crossings check
+   * - S-7
+     - After a clk reset shorter than the synchronizer delay to hclk, a CTRL
+       write sent just before the hclk side sees the reset reaches the clk
+       side after it has left reset, and the core takes it. The hclk side
+       then cancels the write, and STATUS[3] reports a write that took
+       effect.
+     - high
+     - Each handshake has a refusal from clk. The hclk side ends a sent
+       request only on an acknowledge or a refusal, so a cancelled write
+       was never taken.
+     - test=clk_reset. No bench run makes a clk reset shorter than the
+       synchronizer delay to hclk.

@@ -1,0 +1,988 @@
+..
+   ---------------------------------------------------------------------------
+   specification.rst   Waddington-PRI block specification
+   ---------------------------------------------------------------------------
+
+============================
+Waddington-PRI Specification
+============================
+
+1 Design
+========
+
+Waddington-PRI is the page-request interface and PRG response tracker of the
+accelerator's PCIe endpoint. Sixteen DMA engines in four clusters report
+translation faults on four fault ports. The block coalesces the faults by PASID
+and page, sends one PCIe Page Request for each open page request group (PRG),
+and holds the stalled descriptors in eight replay SRAMs. When the PRG Response
+arrives, the descriptors of the group are returned in their original order on
+the four replay ports, flagged as error completions when the response reports
+a failure.
+
+The block is one flat level named ``pri`` in ASAP7, with about 50,000
+instances and nine SRAM macros. It runs at 875 MHz on ``clk``, with an
+AHB-Lite register file on ``hclk``. It is closed flat and then revised by an
+ECO for the kit update. Ports, words, registers and their rules are given in
+the Waddington-PRI Interface.
+
+1.1 Units
+---------
+
+The block contains the units below, one module per file. SRAMs, clock gates
+and synchronizers are used only through the wrappers ``pri_sram_256x128``,
+``pri_sram_256x64``, ``pri_clock_gate``, ``pri_sync`` and ``pri_reset_sync``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - Unit
+     - Count
+     - Function
+   * - pri_intake
+     - 4
+     - Fault port register, 4-entry intake FIFO, F4 result register
+   * - pri_coalesce
+     - 1
+     - Coalescing entries, four lookups a cycle, resolve queues, allocation,
+       response match
+   * - pri_group
+     - 1
+     - PRG index allocation and the PRG table SRAM
+   * - pri_request
+     - 1
+     - Page Request formatting and a 4-entry output FIFO
+   * - pri_tracker
+     - 1
+     - PRG Response register, unexpected count, release broadcast
+   * - pri_stream_table
+     - 4
+     - 16 stream contexts per cluster (4 engines by 4 streams)
+   * - pri_replay_queue
+     - 8
+     - One 256x128 SRAM per engine pair, free slot map, write port
+   * - pri_sequencer
+     - 4
+     - Two walkers per cluster, SRAM reads, replay merge, replay port
+   * - pri_csr
+     - 1
+     - AHB-Lite slave, register file, clock-domain crossings, reset synchronizer
+
+The number of coalescing entries is the parameter ``COALESCE_ENTRIES``. It is
+planned at 32 and is set between 24 and 40 after the first synthesis, so that
+the block comes nearest to 50,000 instances. Coalescing capacity follows this
+figure. Throughput does not.
+
+2 Fault path
+============
+
+2.1 Pipeline
+------------
+
+A fault passes five stages. The cycles are counted from the edge E0 at which
+the fault is transferred, and cycle k is the clock period that follows edge
+E(k-1). The table below gives the stages for a fault that meets no contention.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 80
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 1
+     - F0
+     - The fault is held in the intake FIFO of its cluster, beside the north
+       pins. It is taken into F1 at E1.
+   * - 2
+     - F1
+     - The key register beside the coalescing entries holds {PASID, page}.
+       The key is compared with every valid entry and with the allocation
+       held in F4. The result, a hit with its entry or a miss, is written
+       with the fault into the port's resolve queue at E2.
+   * - 3
+     - F2, F3
+     - The fault is at the head of its resolve queue (F2) and is resolved
+       (F3). A hit joins its group and a miss allocates an entry and a PRG
+       index. The result is registered into F4 at E3, and the intake FIFO
+       releases the fault's entry.
+   * - 4
+     - F4
+     - The cluster writes the descriptor into its engine pair's SRAM and
+       updates the stream context. A new group's Page Request word enters
+       entry 0 of the request FIFO at E4.
+   * - 5
+     -
+     - pcie_req_valid is 1 at the pin and is first seen at E5.
+
+A fault therefore reaches pcie_req_valid in 5 cycles, one cycle inside the
+limit of 6. The measured figure is given in section 9. A fault that waits at
+the head of its resolve queue adds the cycles it waits, and a full request
+FIFO adds the cycles until pcie_req_ready is seen.
+
+2.2 Compare and resolve queues
+------------------------------
+
+Each port has its own comparator and a resolve queue of four entries. The
+intake FIFO keeps a fault until it is resolved, so its four entries are the
+port's whole in-flight capacity. The resolve queue has the same depth, so F1
+never waits for room in it. A fault is compared once, in F1. The queue keeps
+the result with the fault until the fault is resolved at its head. A hit
+records the entry and its PRG index.
+
+A hit recorded in the cycle in which its entry is freed is recorded as a
+miss. This is the only case in which a compare result goes stale, and it
+keeps a fault from joining a group whose release has passed or a later group
+that reuses the entry.
+
+A parked fault makes no compare and never allocates. It needs only a free
+slot in its SRAM, and the stream table places it behind the earlier
+descriptors of its stream.
+
+2.3 Allocation
+--------------
+
+A miss at the head of its queue is eligible for allocation when its stream
+can take a new run and its SRAM has a free slot (section 2.5). Among the
+eligible misses the lowest-numbered port allocates. Allocation also needs a
+free entry, a prefetched PRG index, a free place in the request FIFO counting
+every request in flight, and room in the PRG table's allocation buffer. The
+new entry is the lowest-numbered entry that was free in the cycle before. No
+allocation is made in the cycle after an allocation, so at most one group is
+allocated every other cycle. A miss that does not allocate waits at the head
+of its queue without a new compare.
+
+The allocation is registered in F4. In that cycle its key is compared with
+every queued miss of every port, and each miss with the same key becomes a
+hit on the new entry. The F1 compare of the same cycle sees the new entry
+through the F4 register. A queued miss therefore stays a miss until an
+allocation of its key converts it, and no key is allocated twice. Faults on
+the allocating key that are accepted in the same cycle as the allocating
+fault or in the next cycle are converted, and they join about two cycles
+after it.
+
+The Page Request asks for the OR of the access types of the allocating fault
+and of every fault that the allocation compare converts. The group's first
+engine mask and page count cover the same faults.
+
+2.4 Pins and the free rule
+--------------------------
+
+A queued hit pins its entry from its compare until its resolve cycle, and a
+converted miss pins the new entry from its conversion. An entry is freed in a
+cycle in which it has been answered, no queued fault pins it and no fault
+joins it. A joining fault is still queued in its resolve cycle, so its own
+pin keeps the entry for that cycle. A freed entry gives up its PRG index
+(section 4.5).
+
+A response is matched in R0 and marks its entry answered in R1, which is an
+F3 cycle like any other, so joins and answers are ordered in one stage. A
+fault that joins in the answer cycle still sees the entry open and is
+released by the broadcast of the next cycle. A fault that joins later sees
+the entry answered and is released at once with its code.
+
+Faults on one page that are accepted in the same or consecutive cycles always
+land in one group. The earlier fault pins the entry that the later one is
+compared with, or the later fault is converted by the allocation of the
+earlier one's key. This holds also when a port is held between acceptance
+and resolve. A fault accepted two or more cycles after the group's last
+member can find the entry freed and open a new group with its own Page
+Request.
+
+Only queued faults pin entries, so at most 16 entries are pinned at any
+time. The table has at least 24 entries, so a miss that waits for a free
+entry finds one once enough groups have been answered, and a full table
+cannot lock.
+
+2.5 Holds
+---------
+
+A fault is held at the head of its resolve queue, and the later faults of its
+port wait behind it, in two cases. It would start a third run in its stream,
+or its SRAM has no free slot after the writes already in flight. A fault
+needs a new run when it allocates or joins an answered group, when its
+stream holds no run, or when the stream's tail run is released or carries
+another tag. A parked fault never needs a new run.
+
+The slot check is exact. A cluster makes at most one SRAM write per cycle, so
+the head fault is held only when its SRAM has no free slot beyond the one
+that this cycle's F4 write takes. Two engines of a pair at 120 descriptors
+each therefore use all 240 free slots of their SRAM.
+
+The cluster reports, for the fault at the head of its intake FIFO, the run
+count of the stream, the tag and released flag of its tail run and whether
+the SRAM has room. These flags come from cluster registers. The core corrects
+them for its own resolve of the previous cycle on the same port. When that
+fault belonged to the same engine and stream, its tag and released flag
+describe the tail run, and a new run it started is added to the run count.
+
+3 Release path
+==============
+
+3.1 Pipeline
+------------
+
+The release path has seven stages. Cycles are counted from the edge E0 at
+which the PRG Response is transferred. The table below gives the stages for a
+group whose first descriptor is at the head of its stream, with an idle
+sequencer, no SRAM write in the read cycle and rpl_ready at 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 80
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 1
+     - R0
+     - The response register holds the PRG Response. Its index and PASID are
+       compared with the open entries.
+   * - 2
+     - R1
+     - In the F3 cycle the entry is marked answered with the response code,
+       or the response is counted as unexpected and dropped.
+   * - 3
+     - R2
+     - The release broadcast (tag, code) goes to the four clusters from a
+       register. Stream contexts are marked released at E3. The PRG table
+       is written in the next cycle (section 4.4).
+   * - 4
+     - R3
+     - A walker selects the released stream and presents its head slot to
+       the SRAM, which samples it at E4.
+   * - 5
+     - R4
+     - The SRAM reads the entry. The read register captures it at E5.
+   * - 6
+     - R5
+     - The replay word is merged into the replay output register at E6.
+   * - 7
+     - R6
+     - rpl_valid is 1 at the pin and is first seen at E7.
+
+The first descriptor is replayed 7 cycles after the response, one cycle
+inside the limit of 8. The measured figure is given in section 9.
+
+3.2 Release broadcast
+---------------------
+
+The broadcast carries a tag and a code. Every stream context whose head run
+or tail run is unreleased with that tag marks the run released and keeps the
+code. A released run is never matched again, by a broadcast or by the append
+rule of section 4.2. The F4 result of the same cycle is compared as well, so
+a run that is created in the broadcast cycle is not missed. The engine mask
+is not used to filter the compare. The PRG table is never read for a release
+decision.
+
+3.3 Walkers and replay
+----------------------
+
+Each SRAM has one walker, so a cluster has two. A walker picks a ready stream
+of its SRAM in round-robin order. A stream is ready when it has a run, its
+head run is released and no walker is reading it. The walker copies the head
+slot, the slot after it, and the run's code and page.
+
+A cluster makes at most one SRAM read per cycle. An SRAM that is written in a
+cycle is not read in that cycle, and the walkers alternate between the
+SRAMs that can be read. A read is issued only when the output queue has room
+for it and for every read in flight. Reading a slot returns it to the free
+map.
+
+A list is read at one entry per cycle. After slot x(k) is read, the next
+address x(k+1) is already known, and x(k+2) arrives in the read data of x(k)
+one cycle later. The walk of the head run stops when the next address equals
+the boundary, which is the first slot of the tail run when the stream has two
+runs and the stream's first preallocated slot otherwise. The walker then
+reports the run done. When the stream has an F4 write in that cycle, the
+walker waits one cycle. If the new head run is already released, the stream
+stays ready.
+
+Read data passes a read register per SRAM, a merge, and a 4-entry output
+queue whose entry 0 drives the replay port from registers. The queue absorbs
+the reads in flight when rpl_ready falls.
+
+A cluster drains released stored descriptors at one descriptor per cycle with
+no bubble. This holds at run ends, at switches between streams and between
+the two SRAMs, and with one-descriptor runs. Four clusters at 875 MHz give
+3,500 M descriptors/s.
+
+4 Memories
+==========
+
+The memories are the nine macros of the block. The replay SRAMs are
+fakeram_256x128 and the PRG table is fakeram_256x64. Both are single-port with
+a synchronous read. Read data is valid 218 ps after the edge that samples the
+address in their typical view, and it is captured by a read register at the
+next edge. The kit's behavioral models OR a write into the old word and drive
+X on rd_out in a cycle without a read. Simulation therefore uses the project's
+own models of both macros, with the same ports and timing, an ordinary write,
+and rd_out that changes only on a read.
+
+4.1 Replay queues
+-----------------
+
+Each engine pair has one SRAM (SRAM A for engines 0 and 1 of a cluster,
+SRAM B for engines 2 and 3). Replay queue q = 2c + pair serves cluster c. Each
+stream's descriptors form a linked list in arrival order. The table below
+gives the layout of an entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bits
+     - Field
+     - Use
+   * - [95:0]
+     - descriptor
+     - As received on the fault port
+   * - [103:96]
+     - next
+     - Slot of the following entry
+   * - [111:104]
+     - next-but-one
+     - Slot of the entry after the following one
+   * - [119:112]
+     - tag
+     - PRG index of the entry's run
+   * - [120]
+     - engine
+     - Engine within the pair
+   * - [122:121]
+     - stream
+     - Stream within the engine
+   * - [125:123]
+     - access
+     - Read, write, execute
+   * - [127:126]
+     - spare
+     - Written 0
+
+Every stream owns two preallocated slots, T1 and T2. After a reset stream s
+of a pair (s = {engine[0], stream}, 0 to 7) owns slots 2s and 2s+1, and the
+free map holds slots 16 to 255. A descriptor is written to T1 with next = T2
+and next-but-one = F, where F is the free slot prefetched from the map. T1
+then becomes T2 and T2 becomes F. A descriptor is written once into a slot
+that its predecessor already points to, and no entry is rewritten. The 8
+streams of a pair hold 16 slots, which leaves 240 for stored descriptors. The
+engines keep at most 120 descriptors each stored or replayed and not yet
+executed (Waddington-PRI Interface, section 5), so the two engines of a pair
+never need more than these 240 slots. The slot check of section 2.5 is exact,
+so the last of them can be filled.
+
+Writes have priority over reads. A cluster makes at most one write per cycle,
+and a held write would delay its Page Request. A stalled replay port stops
+reads and never writes.
+
+4.2 Stream contexts
+-------------------
+
+Each cluster has 16 stream contexts. A stream holds at most two runs. A run is
+a sequence of descriptors with one PRG tag. The head run is the one being
+released or read, and the tail run is the later one. The table below gives
+the fields of a context.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Field
+     - Bits
+     - Use
+   * - runs
+     - 2
+     - 0, 1 or 2
+   * - head, head-next
+     - 8 + 8
+     - First two slots of the head run
+   * - tail-first, tail-second
+     - 8 + 8
+     - First two slots of the tail run
+   * - T1, T2
+     - 8 + 8
+     - Preallocated slots
+   * - head run
+     - 49
+     - Tag (8), released (1), code (4), page (36)
+   * - tail run
+     - 49
+     - Tag (8), released (1), code (4), page (36)
+   * - last outcome
+     - 4
+     - Code of the stream's last finished run, 0 after reset
+
+With one run, the head run is also the tail run. Each run's page is written
+when the run starts in F4, from the page of the group. The run pages take
+4,608 flops (64 streams, two runs, 36 bits). With them the replay word never
+needs the PRG table, which has one port and could not serve four clusters
+starting a run in the same cycle.
+
+A write that starts the first run sets head = T1 and head-next = T2. A write
+that starts a second run sets tail-first = T1 and tail-second = T2. When a run
+is done and a tail run exists, the tail run becomes the head run. When the
+last run is done, runs becomes 0 and the run's code becomes the last outcome.
+A run done and an F4 write to the same stream never fall in the same cycle.
+
+The cluster decides from its exact state whether an F4 result appends to
+the tail run of its stream or starts a new run. A descriptor appends in two
+cases:
+
+#. it is parked and the list is not empty,
+#. its group has not been answered and the tail run is unreleased with the
+   same tag.
+
+Every other descriptor starts a new run. A descriptor that joins an answered
+group is released at once, so it always starts a new run, even when the tail
+run carries its tag. A parked descriptor that finds the list empty starts a
+run that is released at once, with the stream's last outcome and its own
+page, because the fault it was parked behind has already been answered and
+replayed.
+
+4.3 Coalescing entries
+----------------------
+
+The table below gives the fields of a coalescing entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Field
+     - Bits
+     - Use
+   * - valid, answered
+     - 2
+     - Open when valid and not answered
+   * - PASID, page
+     - 20 + 36
+     - Key
+   * - PRG index
+     - 8
+     - Tag of the group
+   * - engine mask
+     - 16
+     - Bit 4c + engine set by each fault that resolves into the group
+   * - page count
+     - 6
+     - Faults in the group, each counted once, saturating
+   * - code
+     - 4
+     - Response code once answered
+
+The engine mask and page count are loaded in the cycle after F4 from the
+allocating fault and the faults converted with it. A later join sets its
+mask bit and adds one to the count in the cycle after its resolve. A
+converted fault was counted at allocation and is not counted again when it
+joins.
+
+An entry holds no count of its pins. It is pinned while any resolve queue
+holds a hit on it, which is decoded from the 16 queue entries. The table
+below gives the fields of a resolve queue entry, four of which serve each
+port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Field
+     - Bits
+     - Use
+   * - valid
+     - 1
+     - Fault queued
+   * - PASID, page, parked, access, engine, stream
+     - 64
+     - Fault fields from F1
+   * - hit
+     - 1
+     - Hit recorded in F1 or by the allocation compare
+   * - entry
+     - 5 or 6
+     - Entry hit, log2 of ``COALESCE_ENTRIES`` rounded up
+   * - PRG index
+     - 8
+     - Tag of the group hit
+   * - answered
+     - 1
+     - The entry was answered when the hit was recorded, or since
+   * - counted
+     - 1
+     - Converted at allocation and already in the page count
+
+4.4 PRG table
+-------------
+
+The PRG table is one 256x64 SRAM indexed by the PRG index. It records each
+group for software and is never read for control. The table below gives the
+layout of an entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bits
+     - Field
+     - Values
+   * - [1:0]
+     - state
+     - 0 free, 1 open, 2 success, 3 failed
+   * - [5:2]
+     - code
+     - Response code
+   * - [21:6]
+     - engine mask
+     - Bit 4c + engine
+   * - [27:22]
+     - page count
+     - Saturating at 63
+   * - [63:28]
+     - page
+     - Page number
+
+An entry is written twice. The allocation write holds state open, the page,
+and the engine mask and page count of the allocating fault and the faults
+converted with it, which are known in the cycle after F4. The response write
+is made in R3, one cycle after the release broadcast. By then the entry's
+mask and count include every join resolved up to and including the answer
+cycle R1, each fault counted once. The response write carries the final
+state, the code, the mask, the count and the page. An indirect read of an
+open group therefore returns the mask and count of its allocation.
+
+The port serves one access per cycle in the order below:
+
+#. the response write of R3,
+#. the allocation write, through a one-entry buffer that must be free for a
+   new allocation,
+#. the indirect read from the register file.
+
+A response write for an index drops a buffered allocation write for the same
+index, because the response write carries every field. An entry therefore
+never returns to the open state after its response. The table is not cleared
+by a reset. An entry that has not been written since power-up holds undefined
+data.
+
+4.5 PRG indices
+---------------
+
+The block uses 256 PRG indices. An index is busy from its allocation until its
+coalescing entry is freed, and it is returned to the allocator a few cycles
+later, one index per cycle. The allocator steps through the indices in turn
+from the last one allocated and prefetches the next free one into a
+register. At most 40 entries hold an index, so at least 216 indices are free
+at any time.
+
+A stream can still hold runs with the tag of a freed entry. Every such run is
+released, because the entry was answered and its broadcast has passed, and a
+descriptor that joined later was released at once. A released run is never
+matched again, by a broadcast or by the append rule, so a new group with the
+same index can neither release an old run nor have its descriptors appended
+to one. The index can therefore be reused as soon as its entry is freed. The
+design before this revision kept an index busy while any stream held a run
+with its tag. That rule is not needed under the append rule of section 4.2,
+and it let a released run that waits behind an unanswered head run keep its
+index for as long as the host takes to answer.
+
+5 Clocks, resets and modes
+==========================
+
+The table below gives the clocks. The two clocks are asynchronous to each
+other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 16 50
+
+   * - Clock
+     - Functional
+     - Scan shift
+     - Domain
+   * - clk
+     - 1142.8 ps (875 MHz)
+     - 10 ns
+     - Core, fault, replay and message ports
+   * - hclk
+     - 4.0 ns (250 MHz)
+     - 10 ns
+     - AHB-Lite slave and register file
+
+Setup uncertainty is 35 ps and hold uncertainty 8 ps for both clocks in both
+modes. Derates are 5% early and late on cells and nets, and 10% on the SRAMs,
+which have only a typical view. The modes are ``func`` and ``shift``. In
+``shift`` scan_en is held at 1 by case analysis. Timing is signed off at SS,
+0.63 V, 100 C, and hold also at FF.
+
+Each domain has its own active-low reset. rst_n is asynchronous and passes a
+two-stage synchronizer in clk. hrst_n is released on an hclk edge, as
+AHB-Lite requires, so it is timed as an hclk input and used directly as the
+synchronous reset of the hclk domain. The slave takes a transfer in the
+first cycle after hrst_n rises. Registers use a
+synchronous reset, because the kit's scan flops have no asynchronous reset.
+Control registers are reset and pure data registers are not. The clock must
+run for at least 4 cycles while reset is asserted.
+
+The synchronizer's output resets the port handshake registers (flt{c}_ready,
+rpl{c}_valid, pcie_req_valid and pcie_rsp_ready). One register later it
+becomes the core reset, which resets every other clk register and the
+handshake registers as well. The handshake registers are therefore cleared
+one edge before the logic behind them enters reset, and they are next loaded
+at the first edge at which that logic runs again. They are 0 in every cycle
+in which that logic is in reset, so no transfer completes into it. The
+synchronizer's two stages feed nothing else. The exact edges are given in
+the Waddington-PRI Interface, section 8.1.
+
+The core enable is a clk register that resets to 0. The fault ports accept
+only while it is 1. Responses and replay run whether or not the core is
+enabled. A reset of clk alone drops every stored descriptor and open group
+and leaves the core disabled. A reset of hclk alone changes nothing in the
+core. The clock-domain crossings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - Crossing
+     - Direction
+     - Method
+   * - Configuration
+     - hclk to clk
+     - Four-phase handshake with held data, acknowledge or refusal
+   * - Status mirror
+     - clk to hclk
+     - Four-phase handshake of a snapshot register, acknowledge or refusal
+   * - Indirect table read
+     - both
+     - Four-phase handshake, index out and 64 bits back, acknowledge or
+       refusal
+   * - Core in reset
+     - clk to hclk
+     - Two-stage synchronizer of a level
+
+Each request, acknowledge and refusal passes a two-stage synchronizer. The
+clk side refuses a request that it sees while it is in reset, or before it
+has seen that request low after its reset. The hclk side ends a request that
+it has sent only on an acknowledge or a refusal, so a refused request is
+known not to have been taken. Without this rule a configuration write that
+was in progress when rst_n fell could complete after the reset and enable the
+core, and after a short clk reset a write could be reported cancelled although
+the core had taken it. The hclk side leaves its own reset with its requests
+low and sends a new request only when the acknowledge and the refusal of the
+previous one are low.
+
+A configuration write that has not been sent when the hclk side sees the core
+in reset is cancelled, and so is a write that the clk side refuses. Either
+sets a sticky flag, and a cancelled write has no effect on the core. The
+hclk side requests the status mirror continuously while the core is out of
+reset, and the mirrored fields read 0 while it is in reset. An indirect read
+requested while the core is in reset, or refused, completes at once with an
+error flag, so no AHB access waits on clk.
+
+6 Floorplan
+===========
+
+6.1 Size
+--------
+
+The outline is a rectangle of aspect 1.4 to 1 with its long side north, at
+52% starting utilization counting the macros. It is fixed at RTL freeze from
+the measured area. The estimate below is a plan value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - Area (um2)
+     - Note
+   * - Standard cells, plan estimate
+     - 8,500
+     - estimate
+   * - Run pages in the stream contexts, 4,608 SDFHx1 at 0.3645 um2
+     - 1,680
+     - estimate
+   * - Replay SRAMs, 8 x 16.72 x 84 um
+     - 11,236
+     -
+   * - PRG table, 16.72 x 42 um
+     - 702
+     -
+   * - Total
+     - 22,118
+     - estimate
+   * - Core at 52%
+     - 42,535
+     - estimate
+
+A core of 42,535 um2 at 1.4 to 1 is about 244 um wide and 174 um high. The
+plan's figure before the run pages were added was 235 by 168 um.
+
+6.2 Macro band
+--------------
+
+The eight replay SRAMs stand upright in a band under the north edge, two
+under each cluster's quarter. A strip of about 6 um between the band and the
+north edge holds the port registers and their buffers. The two macros of a
+cluster face each other across a channel of 20 um, which holds their write
+data and read registers, the replay merge and the rest of the intake FIFO and
+output queue.
+
+A pair is 2 x 16.72 + 20 = 53.44 um wide, and the four pairs take 213.76 um,
+about 214 um. With each pair centered under its quarter of a 244 um core,
+about 7.6 um lie between pairs and 3.8 um at each end. In the plan's 235 um
+core these figures were about 5 and 2.6 um. Every macro has a halo of at least
+2 um, and a channel holds no cells other than its own registers.
+
+The left macro of a pair is placed R180 and the right one MX. Their pins then
+face the channel, and their clock, address and control pins lie at the south
+end, nearest the clock tree and the cluster logic. Read data leaves from the
+north half of each macro, next to the replay port.
+
+Under the band each cluster's stream table and sequencer sit under their own
+pair. The coalescing entries form a compact block in the center, so that the
+four key broadcasts have equal length, with the F1 key registers beside it.
+The PRG table macro stands near the east edge inside the port strip, placed MX
+so that its pins face west toward the tracker and request units and its
+clock and control pins lie at its south end. The register file and its
+crossings sit in the southwest quarter, next to hclk and the AHB-Lite pins.
+
+6.3 Pins
+--------
+
+The table below gives the pin sides and their order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - Edge
+     - Layer
+     - Pins, in order
+   * - North
+     - M5
+     - West to east, clusters 0 to 3, each on its own quarter. Within a
+       quarter the fault pins (valid, ready, data bit 0 to 159) take the west
+       half and the replay pins (valid, ready, data bit 0 to 143) the east
+       half.
+   * - East
+     - M6
+     - North to south, the Page Request pins (valid, ready, data bit 0 to
+       127) and then the PRG Response pins (valid, ready, data bit 0 to 63)
+   * - South
+     - M5
+     - West to east, clk and hclk at the southwest corner, the AHB-Lite pins,
+       rst_n and hrst_n, scan_en, and scan_in and scan_out by chain
+
+The north ports' wires cross the SRAM band on M5 to M7, because the macros
+block M1 to M4.
+
+7 Clock plan
+============
+
+clk and hclk enter at the southwest corner, where the endpoint's clock spine
+ends. The clk tree is a buffered trunk with a non-default rule, east on M6 and
+north on M7 (M7 is vertical in ASAP7), from the corner to the middle of the
+core about 4 um under the SRAM band, and a built tree below it. That point is
+about (122, 80) um in the 244 by 174 um outline and (117, 74) um in the plan's
+outline.
+
+Insertion delay from the clk pin to any register or macro clock pin must be
+at most 350 ps and skew at most 80 ps, at the slow corner with extracted
+parasitics. The table below gives the budget, which is a plan value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Part
+     - Delay (ps)
+     - Note
+   * - Trunk, corner to the tree root
+     - 100
+     - estimate
+   * - Tree, root to every sink
+     - 220
+     - estimate
+   * - Kept for the ECO's 12% higher wire capacitance
+     - 30
+     -
+   * - Insertion delay limit
+     - 350
+     -
+   * - Skew limit
+     - 80
+     -
+
+The SRAM clock pins lie at the south edge of the band, 20 to 105 um from the
+trunk's end, so the tree must pad the near ones against flops up to 200 um
+away. The trunk delay also lands on the SRAM read paths, which carry 218 ps
+of access plus wire into their read registers. With the read register one
+cycle after the read, that path has about 700 ps of slack (estimate), and each
+SRAM input needs about one hold cell at the fast corner. The insertion delay
+and skew are measured over every clk sink, the SRAM clock pins included, by
+the clock insertion and skew script on the frozen and the ECO databases.
+
+8 Power
+=======
+
+The grid has M1 and M2 rails, M5 and M6 straps, M7 straps where signal tracks
+allow, and an M8 and M9 mesh that carries power only. The block's supply pins
+are on M9. M5 straps cross the macros to reach their M4 supply pins.
+
+Static IR drop must be at most 3% of the supply on each rail at the sign-off
+corner, which is 18.9 mV at SS, 0.63 V. Currents are taken at 0.63 V. The
+table below gives the macro powers used for the analysis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 15 25 25
+
+   * - Macro
+     - Count
+     - Power each (mW)
+     - Current each (mA)
+   * - fakeram_256x128
+     - 8
+     - 4
+     - 6.35
+   * - fakeram_256x64
+     - 1
+     - 2
+     - 3.17
+
+The macros draw 34 mW in all. The standard-cell power comes from the activity
+of the bench run test=workload. The drop is checked by the sign-off ir check.
+The 3% belongs to this block alone, and the chip's own grid adds its drop to
+the M9 pins.
+
+9 Budgets
+=========
+
+The per-cycle budget at the slow corner is the 1142.8 ps period less 35 ps of
+setup uncertainty, or 1107.8 ps. With the 5% late derate this leaves about
+1,055 ps of path delay before derating. Placed timing with scan flops, clock gates
+and derates must come within 5% of the period (57 ps) at the first
+milestone.
+
+Port budgets are input and output delays counted from the mean clock arrival
+at the registers. Every input and output that switches has a register next to
+its pin. The table below gives what remains inside the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 14 20 20
+
+   * - Ports
+     - Clock
+     - Budget (ps)
+     - Left inside (ps)
+     - After 5% derate (ps)
+   * - Fault and replay, clusters 0 to 3
+     - clk
+     - 460
+     - 647.8
+     - 617
+   * - Page Request and PRG Response
+     - clk
+     - 630
+     - 477.8
+     - 455
+   * - AHB-Lite
+     - hclk
+     - 1800
+     - 2165
+     - 2062
+
+The interface drivers are BUFx2_ASAP7_75t_R and the loads are 4 fF. The
+largest risks are the coalescing key broadcast (four 56-bit keys to every
+entry, wire-bound), the trunk delay on the SRAM read paths and the replay
+merge, and the north ports, whose wires cross the SRAM band. The table below
+gives the block's other targets. The measured figures come from the run
+``signoff run signoff/pri.toml --only lock,design,bench`` at commit dfaa600,
+and the figures are defined in the Waddington-PRI Interface, section 9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 20 22 30
+
+   * - Target
+     - Limit
+     - Measured
+     - Measured by
+   * - Fault to Page Request
+     - 6 cycles
+     - 5 cycles
+     - bench run test=latency
+   * - PRG Response to first replay
+     - 8 cycles
+     - 7 cycles
+     - bench run test=latency
+   * - Replay throughput
+     - 3,500 M descriptors/s
+     - 3,500.2 M descriptors/s
+     - bench run test=workload
+   * - clk insertion delay, skew
+     - 350 ps, 80 ps
+     - not yet run
+     - clock insertion and skew script
+   * - SLVT share
+     - 35% of cells
+     - not yet run
+     - SLVT share script
+   * - Static IR drop
+     - 3% each rail
+     - not yet run
+     - sign-off ir check
+
+The throughput figure is one descriptor in every cycle of each cluster's
+drain phase. It exceeds 3,500 by 0.2 because the bench's clock period is
+1.1428 ns.
+10 Test
+=======
+
+Every register is a scan flop. The kit's scan flop SDFH has only a QN output,
+so the chains invert. There are 17 chains, chains 0 to 15 on clk and chain 16
+on hclk, and no chain crosses a domain. Flops are swapped for scan flops after
+the floorplan, and the chains are stitched by location after the first global
+placement. A chain never ends on the first stage of a synchronizer. Scan shift
+runs at 100 MHz on both clocks.
+
+Clock gates are the kit's ICG cells behind ``pri_clock_gate``, with scan_en
+on their test enable. Each gated bank has one enable. The gated banks are the
+intake FIFO entries, the coalescing entry data, the stream context slots and
+pages, the output queue entries, the SRAM write data registers and the
+register file.
+
+11 Kit update ECO
+=================
+
+The kit update arrives after the first full sign-off run and is taken by an
+ECO script on the frozen database. The frozen design's RTL and scripts stay
+as they are, so that make rebuilds that database. The update makes two
+changes, both derived by script from the installed kit at build time:
+
+#. It bans every cell whose drive strength is below x1, in all three Vts, and
+   every SLVT sequential cell (flops, latches and clock gates).
+#. It raises the unit-length wire capacitance of M1 to M7 by 12%, with
+   resistance unchanged, in both the placement RC values and the extraction
+   rules.
+
+The banned list is made from the cell names of the kit's libraries. Sizes
+below x1 carry the suffixes xp2 to xp75. Several functions exist only below
+x1 (for example AOI31xp33, MAJIxp5 and the hold buffers HB1xp67 to HB4xp67),
+so their instances are rebuilt from permitted cells of the same function, and
+hold is repaired with ordinary buffers. An SLVT sequential cell is replaced by
+the same cell in LVT.
+
+The ECO proceeds in order:
+
+#. Remove the fill cells.
+#. Swap each banned instance for its permitted replacement.
+#. Legalize the placement and route the touched nets incrementally.
+#. Extract with the updated rules and repair setup and hold by resizing and
+   buffering.
+#. Refill with permitted fill cells only.
+
+Beyond the banned-cell swaps and their legalization, fewer than 5% of the
+instances are added or resized. The outline, macros and pins do not change,
+and the ECO database holds no banned instance. The ECO has its own sign-off
+configuration with the same limits and a table of the frozen design's figures.
