@@ -5,7 +5,7 @@
 module pri
   import pri_pkg::*;
 #(
-  parameter int COALESCE_ENTRIES = 32
+  parameter int COALESCE_ENTRIES = 24
 ) (
   input  logic                     clk,
   input  logic                     rst_n,

@@ -1,0 +1,67 @@
+# ---------------------------------------------------------------------------
+# 2_1_floorplan.tcl   Outline, rows, tracks and routing layers
+# ---------------------------------------------------------------------------
+source flow/common.tcl
+
+read_physical_views
+read_timing_views
+read_verilog $results_dir/1_synth.v
+link_design pri
+set_wire_values
+
+read_constraints $func_sdc
+check_constraints
+
+# ---------------------------------------------------------------------------
+# Outline
+# ---------------------------------------------------------------------------
+# The core holds the synthesized cells and the macros at the starting
+# utilization, as a 1.4:1 rectangle with its long side north. Width and
+# height are rounded to 8 sites and 8 rows, which is also a whole number of
+# M5 and M4 tracks.
+set utilization  0.52
+set aspect       1.4
+set core_space   2.16
+set width_step   0.432
+set height_step  2.16
+
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+set core_area   [expr {($cell_area + $macro_area) / $utilization}]
+set core_width  [expr {round(sqrt($core_area * $aspect) / $width_step) * $width_step}]
+set core_height [expr {round($core_width / $aspect / $height_step) * $height_step}]
+set die_width   [expr {$core_width + 2 * $core_space}]
+set die_height  [expr {$core_height + 2 * $core_space}]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $core_space $core_space [expr {$core_space + $core_width}] [expr {$core_space + $core_height}]]
+
+source $platform_dir/openRoad/make_tracks.tcl
+
+# ---------------------------------------------------------------------------
+# Routing layers
+# ---------------------------------------------------------------------------
+# Signals stay on M1 to M7. M1 carries only cell pins and rails, so routing
+# starts on M2. M8 and M9 are left to the power mesh.
+set_routing_layers -signal M2-M7
+
+write_report 2_1_floorplan.txt {
+  puts [format "cell area       %10.1f um2" $cell_area]
+  puts [format "macro area      %10.1f um2" $macro_area]
+  puts [format "core            %10.3f x %.3f um" $core_width $core_height]
+  puts [format "die             %10.3f x %.3f um" $die_width $die_height]
+  puts [format "utilization     %10.1f %%" [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+}
+
+save_stage 2_1_floorplan

@@ -1,0 +1,91 @@
+# ---------------------------------------------------------------------------
+# flow.mk   Synthesis, floorplan and placement of pri
+# ---------------------------------------------------------------------------
+BUILD_DIR      ?= build/pri
+STAMP_DIR       = $(BUILD_DIR)/stamps
+LOG_DIR         = $(BUILD_DIR)/logs
+RTL_FILES      ?= rtl/pri_pkg.sv $(filter-out rtl/pri_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+include tools/tools.mk
+FUNC_SDC        = constraints/pri_func.sdc
+SDC_FILES       = constraints/pri.sdc $(FUNC_SDC) constraints/pri_shift.sdc
+FLOW_COMMON     = flow/common.tcl
+
+export RESULTS_DIR = $(BUILD_DIR)
+
+.PHONY: synth floorplan place equiv picture check-floorplan check-floorplan-bad FORCE
+
+synth:     $(BUILD_DIR)/1_synth.v
+floorplan: $(BUILD_DIR)/2_5_scan_swap.odb
+place:     $(BUILD_DIR)/3_3_detail_place.odb
+equiv:     $(BUILD_DIR)/equiv/result.json
+
+# ---------------------------------------------------------------------------
+# Content stamps
+# ---------------------------------------------------------------------------
+# A stamp holds one hash over the content of a stage's inputs and its
+# settings. It is rewritten only when that hash changes, so a stage runs
+# again when what it reads changes, never because a file was touched.
+define content_stamp
+	@mkdir -p $(STAMP_DIR)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+SYNTH_SETTINGS  = $(RUN_SYNTH) $(RTL_FILES) $(SS_LIBS) $(MACRO_LIBS) $(NUM_CORES)
+LAYOUT_SETTINGS = $(RUN_LAYOUT) $(PLATFORM_DIR) $(LIB_DIR)
+
+$(STAMP_DIR)/1_synth: $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) FORCE
+	$(call content_stamp,$(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT),$(SYNTH_SETTINGS))
+
+$(BUILD_DIR)/1_synth.v: $(STAMP_DIR)/1_synth
+	@mkdir -p $(LOG_DIR)
+	printf '%s\n' $(RTL_FILES) > $(BUILD_DIR)/rtl.f
+	$(RUN_SYNTH) $(BUILD_DIR)/rtl.f $(FUNC_SDC) $(BUILD_DIR) > $(LOG_DIR)/1_synth.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/1_synth.log; exit 1; }
+
+# ---------------------------------------------------------------------------
+# Layout stages
+# ---------------------------------------------------------------------------
+# Each stage reads the database of the one before and saves its own .odb
+# and .def under its name.
+define layout_stage
+$(STAMP_DIR)/$(1): $(2) flow/$(1).tcl $(SDC_FILES) $(FLOW_COMMON) FORCE
+	$$(call content_stamp,$(2) flow/$(1).tcl $(SDC_FILES) $(FLOW_COMMON),$(LAYOUT_SETTINGS))
+
+$(BUILD_DIR)/$(1).odb: $(STAMP_DIR)/$(1)
+	@mkdir -p $(LOG_DIR)
+	$(RUN_LAYOUT) flow/$(1).tcl > $(LOG_DIR)/$(1).log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/$(1).log; exit 1; }
+endef
+
+$(eval $(call layout_stage,2_1_floorplan,$(BUILD_DIR)/1_synth.v))
+$(eval $(call layout_stage,2_2_macros,$(BUILD_DIR)/2_1_floorplan.odb))
+$(eval $(call layout_stage,2_3_pins,$(BUILD_DIR)/2_2_macros.odb))
+$(eval $(call layout_stage,2_4_power,$(BUILD_DIR)/2_3_pins.odb))
+$(eval $(call layout_stage,2_5_scan_swap,$(BUILD_DIR)/2_4_power.odb))
+$(eval $(call layout_stage,3_1_global_place,$(BUILD_DIR)/2_5_scan_swap.odb))
+$(eval $(call layout_stage,3_2_scan_stitch,$(BUILD_DIR)/3_1_global_place.odb))
+$(eval $(call layout_stage,3_3_detail_place,$(BUILD_DIR)/3_2_scan_stitch.odb))
+
+# ---------------------------------------------------------------------------
+# Checks and pictures
+# ---------------------------------------------------------------------------
+check-floorplan: $(BUILD_DIR)/3_3_detail_place.odb
+	CHECK_DEF=$(BUILD_DIR)/3_3_detail_place.def $(RUN_OPENROAD) scripts/check_floorplan.tcl
+
+# The floorplan check must fail on the project's spoiled copy of the design.
+check-floorplan-bad: $(BUILD_DIR)/3_3_detail_place.odb
+	@CHECK_EDIT=tests/cases/floorplan_bad.tcl CHECK_DEF=$(BUILD_DIR)/3_3_detail_place.def \
+	  $(RUN_OPENROAD) scripts/check_floorplan.tcl > $(LOG_DIR)/check_floorplan_bad.log 2>&1; \
+	  grep '^FAIL\|CHECK' $(LOG_DIR)/check_floorplan_bad.log; \
+	  grep -q '^FLOORPLAN CHECK FAIL' $(LOG_DIR)/check_floorplan_bad.log
+
+# doc/images/placed.png, shrunk to 16 colours at 60% for the README
+picture: $(BUILD_DIR)/3_3_detail_place.odb
+	PICTURE_DEF=$(BUILD_DIR)/3_3_detail_place.def PICTURE_PNG=$(BUILD_DIR)/placed.png \
+	  $(RUN_OPENROAD) flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
+	convert $(BUILD_DIR)/placed.png -resize 60% -colors 16 doc/images/placed.png
