@@ -1,0 +1,48 @@
+..
+   ---------------------------------------------------------------------------
+   runs.rst   Table of layout and sign-off runs of pri
+   ---------------------------------------------------------------------------
+
+====
+Runs
+====
+
+Each row below is one run of the flow on the full-size design. Slack is setup
+slack at SS in mode func, with derates and uncertainty, and with ideal clocks
+before the clock tree. Hold is the worst hold slack at the same point. The
+record of each run that decided something is named in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 14 10 10 10 10 8 12 14
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - 1
+     - dfaa600
+     - synthesis
+     - -526.6
+     - -200226
+     - n/a
+     - n/a
+     - n/a
+     - 12852
+     - Trial synthesis and sizing
+   * - 2
+     - 03e0e04
+     - detailed placement
+     - +62.6
+     - 0
+     - -2.0
+     - n/a
+     - n/a
+     - 12459
+     - Trial synthesis and sizing

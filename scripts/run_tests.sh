@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# ---------------------------------------------------------------------------
+# run_tests.sh   Landing checks of pri, with a pass and fail count
+# ---------------------------------------------------------------------------
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/logs
+passed=0
+failed=0
+failures=""
+
+# A step passes on exit 0; a sign-off step also needs a verdict line that is
+# not FAIL or ERROR, because a missing verdict means the run did not finish.
+step() {
+  local name=$1
+  shift
+  local log=build/logs/test_$name.log
+  local start=$SECONDS
+  echo "== $name: $*"
+  if "$@" > "$log" 2>&1; then
+    result=pass
+  else
+    result=fail
+  fi
+  if [[ $name == signoff_* ]]; then
+    grep -E '^(PASS|FAIL|OPEN|N/A) |^SIGNOFF' "$log" | sed 's/^/   /'
+    if ! grep -qE '^SIGNOFF (PASS|OPEN|PARTIAL)' "$log"; then
+      result=fail
+    fi
+  fi
+  echo "   $result in $((SECONDS - start)) s (log $log)"
+  if [[ $result == pass ]]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    tail -15 "$log" | sed 's/^/   | /'
+  fi
+}
+
+# Function checks
+step signoff_function signoff run signoff/pri.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci-function
+
+# Flow to placement, equivalence and constraints
+step flow make place
+step equivalence make equiv
+step signoff_early signoff run signoff/pri.toml --early build/pri/3_3_detail_place.def -j 8 --out build/signoff/ci-early
+step floorplan make check-floorplan
+step floorplan_bad_input make check-floorplan-bad
+
+echo
+if [[ -n $failures ]]; then
+  echo "failed:$failures"
+fi
+echo "tests: $passed passed, $failed failed"
+[[ $failed -eq 0 ]]
