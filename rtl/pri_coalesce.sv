@@ -911,13 +911,13 @@ module pri_coalesce
   // Assertions
   // ---------------------------------------------------------------------------
   for (genvar p = 0; p < PORTS; p++) begin : g_check
-    queue_room : assert property (@(posedge clk) disable iff (rst) f1_valid[p] |-> ((slot_valid_q[p] & write_select_q[p]) == '0));
+    queue_room : assert property (@(posedge clk) disable iff (rst !== 1'b0) f1_valid[p] |-> ((slot_valid_q[p] & write_select_q[p]) == '0));
 
-    queue_within_intake : assert property (@(posedge clk) disable iff (rst) ($countones(slot_valid_q[p]) + int'(f1_valid[p])) <= int'(lane_inflight[p]));
+    queue_within_intake : assert property (@(posedge clk) disable iff (rst !== 1'b0) ($countones(slot_valid_q[p]) + int'(f1_valid[p])) <= int'(lane_inflight[p]));
 
-    single_match : assert property (@(posedge clk) disable iff (rst) $onehot0({stored_match[p], fresh_match[p]}));
+    single_match : assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0({stored_match[p], fresh_match[p]}));
 
-    join_entry_open : assert property (@(posedge clk) disable iff (rst) hit_ok[p] |-> valid_q[head_number[p]]);
+    join_entry_open : assert property (@(posedge clk) disable iff (rst !== 1'b0) hit_ok[p] |-> valid_q[head_number[p]]);
   end
 
   always_comb begin
@@ -933,14 +933,14 @@ module pri_coalesce
     end
   end
 
-  settle_before_join : assert property (@(posedge clk) disable iff (rst) (settle_entry & joined_entries) == '0);
+  settle_before_join : assert property (@(posedge clk) disable iff (rst !== 1'b0) (settle_entry & joined_entries) == '0);
 
-  converted_stay_queued : assert property (@(posedge clk) disable iff (rst) (convert_q & ~slot_valid_q) == '0);
+  converted_stay_queued : assert property (@(posedge clk) disable iff (rst !== 1'b0) (convert_q & ~slot_valid_q) == '0);
 
-  single_answer : assert property (@(posedge clk) disable iff (rst) $onehot0(r1_match_q));
+  single_answer : assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(r1_match_q));
 
-  alloc_into_free : assert property (@(posedge clk) disable iff (rst) (new_entry & (valid_q | returning_q)) == '0);
+  alloc_into_free : assert property (@(posedge clk) disable iff (rst !== 1'b0) (new_entry & (valid_q | returning_q)) == '0);
 
-  alloc_unique_key : assert property (@(posedge clk) disable iff (rst) alloc_q |-> (stored_equal_alloc == '0));
+  alloc_unique_key : assert property (@(posedge clk) disable iff (rst !== 1'b0) alloc_q |-> (stored_equal_alloc == '0));
 
 endmodule

@@ -258,14 +258,14 @@ module pri_group
   // ---------------------------------------------------------------------------
   // Assertions
   // ---------------------------------------------------------------------------
-  alloc_of_candidate : assert property (@(posedge clk) disable iff (rst) alloc_valid |-> candidate_valid_q && !busy_q[candidate_q]);
+  alloc_of_candidate : assert property (@(posedge clk) disable iff (rst !== 1'b0) alloc_valid |-> candidate_valid_q && !busy_q[candidate_q]);
 
-  alloc_gap : assert property (@(posedge clk) disable iff (rst) alloc_valid |=> !alloc_valid);
+  alloc_gap : assert property (@(posedge clk) disable iff (rst !== 1'b0) alloc_valid |=> !alloc_valid);
 
-  alloc_page_held : assert property (@(posedge clk) disable iff (rst) alloc_valid |=> $stable(alloc_page));
+  alloc_page_held : assert property (@(posedge clk) disable iff (rst !== 1'b0) alloc_valid |=> $stable(alloc_page));
 
-  pending_room : assert property (@(posedge clk) disable iff (rst) alloc_valid |-> ~pending_valid_q);
+  pending_room : assert property (@(posedge clk) disable iff (rst !== 1'b0) alloc_valid |-> ~pending_valid_q);
 
-  candidate_free : assert property (@(posedge clk) disable iff (rst) candidate_valid_q |-> ~busy_q[candidate_q]);
+  candidate_free : assert property (@(posedge clk) disable iff (rst !== 1'b0) candidate_valid_q |-> ~busy_q[candidate_q]);
 
 endmodule

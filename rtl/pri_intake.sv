@@ -240,11 +240,11 @@ module pri_intake
   // ---------------------------------------------------------------------------
   // Assertions
   // ---------------------------------------------------------------------------
-  take_needs_fault : assert property (@(posedge clk) disable iff (rst) !lane_take || lane_valid);
+  take_needs_fault : assert property (@(posedge clk) disable iff (rst !== 1'b0) !lane_take || lane_valid);
 
-  resolve_needs_sent : assert property (@(posedge clk) disable iff (rst) !resolve_ok || (head_ptr_q != send_ptr_q));
+  resolve_needs_sent : assert property (@(posedge clk) disable iff (rst !== 1'b0) !resolve_ok || (head_ptr_q != send_ptr_q));
 
-  head_select_current : assert property (@(posedge clk) disable iff (rst)
+  head_select_current : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (head_ptr_q == send_ptr_q) || (head_select_q == head_decoded));
 
 endmodule

@@ -220,10 +220,10 @@ module pri_replay_queue
   // ---------------------------------------------------------------------------
   // Assertions
   // ---------------------------------------------------------------------------
-  write_has_free_slot : assert property (@(posedge clk) disable iff (rst) !write_valid || free_valid_q);
+  write_has_free_slot : assert property (@(posedge clk) disable iff (rst !== 1'b0) !write_valid || free_valid_q);
 
-  read_not_on_write : assert property (@(posedge clk) disable iff (rst) !read_valid || !write_valid);
+  read_not_on_write : assert property (@(posedge clk) disable iff (rst !== 1'b0) !read_valid || !write_valid);
 
-  release_slot_taken : assert property (@(posedge clk) disable iff (rst) !release_valid_q || !free_map_q[release_slot_q]);
+  release_slot_taken : assert property (@(posedge clk) disable iff (rst !== 1'b0) !release_valid_q || !free_map_q[release_slot_q]);
 
 endmodule

@@ -134,6 +134,6 @@ module pri_request
   // ---------------------------------------------------------------------------
   // Assertions
   // ---------------------------------------------------------------------------
-  no_overflow : assert property (@(posedge clk) disable iff (rst) push |-> (~queue_valid_q[REQUEST_DEPTH-1] | pop));
+  no_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0) push |-> (~queue_valid_q[REQUEST_DEPTH-1] | pop));
 
 endmodule

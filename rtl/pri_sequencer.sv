@@ -301,9 +301,9 @@ module pri_sequencer
     end
 
     // Assertions
-    presel_still_ready : assert property (@(posedge clk) disable iff (rst) !take_presel || |(ready & presel_q));
+    presel_still_ready : assert property (@(posedge clk) disable iff (rst !== 1'b0) !take_presel || |(ready & presel_q));
 
-    stream_onehot : assert property (@(posedge clk) disable iff (rst) !active_q || ((stream_q != '0) && ((stream_q & (stream_q - 1'b1)) == '0)));
+    stream_onehot : assert property (@(posedge clk) disable iff (rst !== 1'b0) !active_q || ((stream_q != '0) && ((stream_q & (stream_q - 1'b1)) == '0)));
   end
 
   // ---------------------------------------------------------------------------
@@ -455,8 +455,8 @@ module pri_sequencer
   // ---------------------------------------------------------------------------
   // Assertions
   // ---------------------------------------------------------------------------
-  queue_no_overflow : assert property (@(posedge clk) disable iff (rst) !(push && !pop) || !queue_valid_q[REPLAY_DEPTH-1]);
+  queue_no_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push && !pop) || !queue_valid_q[REPLAY_DEPTH-1]);
 
-  one_read_per_cycle : assert property (@(posedge clk) disable iff (rst) !(read_valid[0] && read_valid[1]));
+  one_read_per_cycle : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(read_valid[0] && read_valid[1]));
 
 endmodule

@@ -287,11 +287,11 @@ module pri_stream_table
     assign context_tail_page[i]  = tail_page_q;
 
     // Assertions
-    no_done_with_write : assert property (@(posedge clk) disable iff (rst) !(done_hit && write_hit));
+    no_done_with_write : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(done_hit && write_hit));
 
-    no_third_run : assert property (@(posedge clk) disable iff (rst) !(write_hit && new_run) || !two_runs);
+    no_third_run : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(write_hit && new_run) || !two_runs);
 
-    done_needs_run : assert property (@(posedge clk) disable iff (rst) !done_hit || listed);
+    done_needs_run : assert property (@(posedge clk) disable iff (rst !== 1'b0) !done_hit || listed);
   end
 
   // ---------------------------------------------------------------------------
@@ -323,6 +323,6 @@ module pri_stream_table
   // ---------------------------------------------------------------------------
   // Assertions
   // ---------------------------------------------------------------------------
-  result_matches_intake : assert property (@(posedge clk) disable iff (rst) res_valid == resolved_valid);
+  result_matches_intake : assert property (@(posedge clk) disable iff (rst !== 1'b0) res_valid == resolved_valid);
 
 endmodule
