@@ -8,6 +8,7 @@
 PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR        ?= $(PLATFORM_DIR)/lib/NLDM
 NUM_CORES      := 4
+ROUTE_CORES    := 8
 export PLATFORM_DIR LIB_DIR NUM_CORES
 
 SS_LIBS         = $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)) \
@@ -72,6 +73,20 @@ $(BUILD_DIR)/equiv/result.json: $(EQUIV_NETLIST) $(BUILD_DIR)/1_synth.v tools/st
 empty :=
 space := $(empty) $(empty)
 comma := ,
+
+# ---------------------------------------------------------------------------
+# Simulation: poppy, four-state, for the scan shift and X checks
+# ---------------------------------------------------------------------------
+# $(RUN_SIM) FILES --top TOP compiles and runs at once, starts every
+# register at X and exits 1 on $error.
+RUN_SIM         = poppy sim --threads $(NUM_CORES) --build-threads $(NUM_CORES) --seed 1
+
+# Netlists run with the kit's cell models, whose specify blocks are left out.
+SIM_GATE_LEVEL  = -nospecify
+
+# The RTL's assertions stay in the X check; they are disabled while the
+# synchronized reset is still unknown.
+SIM_NO_ASSERT   =
 
 # ---------------------------------------------------------------------------
 # Versions, for tools/README.rst
