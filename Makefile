@@ -9,13 +9,16 @@ include flow/flow.mk
 SIGNOFF_CONFIG  = signoff/pri.toml
 SIGNOFF_JOBS   ?= 8
 
-.PHONY: help test bench mutants early signoff
+.PHONY: help test bench mutants early signoff scan-shift scan-shift-bad xcheck xcheck-bad \
+        xcheck-netlist
 
 help:
-	@echo "make test      checks run on every landing (bench, mutants, flow to placement, equivalence, early sign-off, floorplan check)"
+	@echo "make test      checks run on every landing (bench, mutants, flow to placement, equivalence, early sign-off, floorplan, scan shift and X checks)"
 	@echo "make bench     sign-off's lock, design and bench checks"
 	@echo "make model     protocol model checks (outside CI)"
 	@echo "make place     synthesis to detailed placement under build/pri"
+	@echo "make scan-shift shift test of every scan chain of SIM_NETLIST, the placed netlist by default"
+	@echo "make xcheck    no unknown control output after reset, on the RTL (xcheck-netlist on SIM_NETLIST)"
 	@echo "make signoff   everything from a clean checkout to GDS, then the whole sign-off"
 
 # ---------------------------------------------------------------------------
@@ -32,3 +35,54 @@ mutants:
 
 early: $(BUILD_DIR)/3_3_detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_3_detail_place.def -j $(SIGNOFF_JOBS) --out build/signoff/early
+
+# ---------------------------------------------------------------------------
+# Simulation checks
+# ---------------------------------------------------------------------------
+SIM_DIR         = build/sim
+SIM_NETLIST    ?= $(BUILD_DIR)/3_3_detail_place.v
+SCAN_REPORT    ?= $(BUILD_DIR)/reports/3_2_scan_chains.txt
+DESIGN_FILES    = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+MACRO_MODELS    = $(wildcard tb/macros/*.v)
+CELL_MODELS     = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
+GATE_MODELS     = $(SIM_GATE_LEVEL) $(CELL_MODELS) $(MACRO_MODELS)
+RTL_MODELS      = $(filter %_SEQ_RVT_TT_220101.v,$(CELL_MODELS)) $(MACRO_MODELS)
+
+# $(call simulate,FILES,LOG,VERDICT,PASS|FAIL) runs one simulation and
+# passes when it ends with the expected verdict line and exit status.
+define simulate
+	@mkdir -p $(dir $(2))
+	@$(RUN_SIM) $(1) > $(2) 2>&1; status=$$?; \
+	  grep -E '^chain |edges checked|is [xz] at|$(3) ' $(2) | head -40; \
+	  echo "log $(2), exit $$status"; \
+	  if [ $(4) = PASS ]; then [ $$status -eq 0 ] && grep -q '^$(3) PASS' $(2); \
+	  else [ $$status -ne 0 ] && grep -q '^$(3) FAIL' $(2); fi
+endef
+
+# The kit models RVT cells only. LVT and SLVT cells have the same function,
+# so the simulated copy of a netlist names their RVT twins.
+$(SIM_DIR)/netlist.v: $(SIM_NETLIST) FORCE
+	@mkdir -p $(SIM_DIR)
+	sed -E 's/_ASAP7_75t_S?L /_ASAP7_75t_R /' $(SIM_NETLIST) > $@
+
+scan-shift: $(SIM_DIR)/netlist.v $(SCAN_REPORT)
+	$(call simulate,tests/scan_shift_tb.sv $< $(GATE_MODELS) --top scan_shift_tb +chains=$(SCAN_REPORT),$(SIM_DIR)/scan_shift.log,SCAN SHIFT,PASS)
+
+# The shift test must fail on a netlist with one chain cut.
+scan-shift-bad: $(SIM_NETLIST) $(SCAN_REPORT)
+	@mkdir -p $(SIM_DIR)/scan_bad
+	tclsh tests/cases/scan_bad_netlist.tcl $(SIM_NETLIST) $(SCAN_REPORT) $(SIM_DIR)/scan_bad/cut.v 7
+	sed -E 's/_ASAP7_75t_S?L /_ASAP7_75t_R /' $(SIM_DIR)/scan_bad/cut.v > $(SIM_DIR)/scan_bad/netlist.v
+	$(call simulate,tests/scan_shift_tb.sv $(SIM_DIR)/scan_bad/netlist.v $(GATE_MODELS) --top scan_shift_tb +chains=$(SCAN_REPORT),$(SIM_DIR)/scan_shift_bad.log,SCAN SHIFT,FAIL)
+
+xcheck:
+	$(call simulate,$(SIM_NO_ASSERT) $(DESIGN_FILES) $(RTL_MODELS) tests/xcheck_tb.sv --top xcheck_tb,$(SIM_DIR)/xcheck.log,X CHECK,PASS)
+
+xcheck-netlist: $(SIM_DIR)/netlist.v
+	$(call simulate,$< $(GATE_MODELS) tests/xcheck_tb.sv --top xcheck_tb,$(SIM_DIR)/xcheck_netlist.log,X CHECK,PASS)
+
+# The X check must fail on an RTL copy in which one control register has
+# no reset.
+xcheck-bad:
+	tclsh tests/cases/xcheck_bad_rtl.tcl design.json $(SIM_DIR)/xcheck_bad
+	$(call simulate,$(SIM_NO_ASSERT) -f $(SIM_DIR)/xcheck_bad/rtl.f $(RTL_MODELS) tests/xcheck_tb.sv --top xcheck_tb,$(SIM_DIR)/xcheck_bad.log,X CHECK,FAIL)

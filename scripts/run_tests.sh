@@ -48,6 +48,13 @@ step signoff_early signoff run signoff/pri.toml --early build/pri/3_3_detail_pla
 step floorplan make check-floorplan
 step floorplan_bad_input make check-floorplan-bad
 
+# Four-state simulation of the RTL and the placed netlist
+step xcheck make xcheck
+step xcheck_bad_input make xcheck-bad
+step xcheck_netlist make xcheck-netlist
+step scan_shift make scan-shift
+step scan_shift_bad_input make scan-shift-bad
+
 echo
 if [[ -n $failures ]]; then
   echo "failed:$failures"
