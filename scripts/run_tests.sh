@@ -39,7 +39,7 @@ step() {
 }
 
 # Function checks
-step signoff_function signoff run signoff/pri.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci-function
+step signoff_function signoff run signoff/pri.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
 
 # Flow to placement, equivalence and constraints
 step flow make place
