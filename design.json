@@ -59,6 +59,7 @@
       "+test=runs",
       "+test=responses",
       "+test=limits",
+      "+test=slots",
       "+test=clk_reset",
       "+test=hclk_reset",
       "+test=registers",

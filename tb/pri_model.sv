@@ -182,11 +182,15 @@ package pri_model_pkg;
     int           ambiguous_total;
     int           error_replays;
     int           released_joins;
+    bit           index_order;
+    int           last_index;
 
     function new();
-      errors  = 0;
-      reports = 0;
-      cycle   = 0;
+      errors      = 0;
+      reports     = 0;
+      cycle       = 0;
+      index_order = 0;
+      last_index  = -1;
       clear();
     endfunction
 
@@ -217,6 +221,7 @@ package pri_model_pkg;
       open_index.delete();
       keys.delete();
       unexpected = 0;
+      last_index = -1;
     endfunction
 
     function pri_key_state key_state(bit [KEY_W-1:0] key);
@@ -326,6 +331,11 @@ package pri_model_pkg;
       if (state.faults <= state.groups.size())
         error($sformatf("Page Request for page %h pasid %h with no fault left to cover",
                         group.page, group.pasid));
+      // With every other index free, the allocator takes the one after the last allocated
+      if (index_order && last_index >= 0 && int'(group.index) != (last_index + 1) % PRG_INDICES)
+        error($sformatf("PRG index %0d allocated after index %0d, %0d expected", group.index, last_index,
+                        (last_index + 1) % PRG_INDICES));
+      last_index   = int'(group.index);
       group.serial = state.groups.size();
       state.groups.push_back(group);
       open_index[int'(group.index)] = group;
@@ -653,6 +663,8 @@ package pri_model_pkg;
     pri_group    held[$];
     pri_random   random;
     bit          hold;
+    bit          hold_one;
+    bit [35:0]   hold_page;
     int          delay_min;
     int          delay_max;
     int          code_mode;
@@ -663,6 +675,8 @@ package pri_model_pkg;
     function new(pri_random source);
       random            = source;
       hold              = 0;
+      hold_one          = 0;
+      hold_page         = '0;
       delay_min         = 4;
       delay_max         = 20;
       code_mode         = CODE_SUCCESS;
@@ -730,7 +744,7 @@ package pri_model_pkg;
     endfunction
 
     function void on_request(pri_group group, int     cycle);
-      if (hold)
+      if (hold || (hold_one && group.page == hold_page))
         held.push_back(group);
       else
         void'(answer(group, cycle + random.range(delay_min, delay_max), -1));

@@ -138,6 +138,7 @@ module pri_tb;
   bit             expect_disabled;
   bit             hclk_checks;
   int             hreset_edges;
+  int             hcycle;
 
   int             ready_percent [4];
   int             ready_low_until [4];
@@ -420,6 +421,7 @@ module pri_tb;
   // hclk side: AHB-Lite response checks
   // ---------------------------------------------------------------------------
   always @(posedge hclk) begin
+    hcycle = hcycle + 1;
     if (hrst_n !== 1'b1)
       hreset_edges++;
     if (hreset_edges >= 2)
@@ -491,6 +493,26 @@ module pri_tb;
     ahb_poll(ADDR_STATUS, 32'h1, {31'h0, enable}, "core enable mirror");
   endtask
 
+  // STATUS[0] follows the core's enable within 20 hclk cycles after STATUS[2] falls
+  task automatic enable_core_timed(input string what);
+    logic [31:0] data;
+    int          fell;
+    ahb_write(ADDR_CTRL, 32'h1);
+    data = '1;
+    for (int k = 0; k < 60 && data[2] !== 1'b0; k++)
+      ahb_read(ADDR_STATUS, data);
+    if (data[2] !== 1'b0) begin
+      model.error($sformatf("%s: CTRL write still pending, STATUS %h", what, data));
+      return;
+    end
+    fell = hcycle;
+    while (data[0] !== 1'b1 && hcycle - fell <= 20)
+      ahb_read(ADDR_STATUS, data);
+    if (data[0] !== 1'b1 || data[3] !== 1'b0)
+      model.error($sformatf("%s: STATUS %h %0d hclk cycles after the CTRL write was acknowledged", what,
+                            data, hcycle - fell));
+  endtask
+
   // Indirect PRG table read; returns the 64-bit entry and the error flag
   task automatic table_read(input logic [7:0] index, output logic [63:0] entry, output logic failed);
     logic [31:0] data;
@@ -558,6 +580,33 @@ module pri_tb;
     model.error($sformatf("%s: descriptors still unsent after %0d cycles", what, limit));
   endtask
 
+  function automatic bit cluster_idle(input int c);
+    if (driver[c].queued() != 0 || rpl_valid[c] === 1'b1)
+      return 0;
+    for (int s = 0; s < 16; s++)
+      if (model.stored(c * 16 + s) != 0)
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_cluster_idle(input int c, input int limit, input string what);
+    for (int k = 0; k < limit; k++) begin
+      if (cluster_idle(c))
+        return;
+      @(posedge clk);
+    end
+    model.error($sformatf("%s: cluster %0d not idle after %0d cycles", what, c, limit));
+  endtask
+
+  task automatic wait_replayed(input int count, input int limit, input string what);
+    for (int k = 0; k < limit; k++) begin
+      if (model.replayed_total >= count)
+        return;
+      @(posedge clk);
+    end
+    model.error($sformatf("%s: %0d descriptors replayed, %0d expected", what, model.replayed_total, count));
+  endtask
+
   task automatic wait_idle(input int limit, input string what);
     for (int k = 0; k < limit; k++) begin
       if (drivers_empty() && model.idle() && !host.busy() && rpl_valid === 4'h0)
@@ -580,6 +629,10 @@ module pri_tb;
 
   function automatic int group_count(bit [19:0] pasid, bit [35:0] page);
     return model.keys.exists({pasid, page}) ? model.keys[{pasid, page}].groups.size() : 0;
+  endfunction
+
+  function automatic int group_index(bit [19:0] pasid, bit [35:0] page);
+    return model.keys.exists({pasid, page}) ? int'(model.keys[{pasid, page}].groups[0].index) : -1;
   endfunction
 
   function automatic pri_group take_held(bit [19:0] pasid, bit [35:0] page);
@@ -880,13 +933,195 @@ module pri_tb;
   // ---------------------------------------------------------------------------
   // Test: stream lists and runs
   // ---------------------------------------------------------------------------
+  // Faults that join open groups and start at most two runs per stream meet no hold, so each
+  // resolves three cycles after its transfer and the port takes one fault in every cycle
+  task automatic join_burst(input int c);
+    pri_fault  faults [32];
+    pri_group  group;
+    bit [35:0] page;
+    int        first;
+    int        start;
+    page      = 36'h4600 + 36'(c * 2);
+    host.hold = 1;
+    first     = model.requests_total;
+    void'(send_fault((c + 1) % 4, 3, 3, PASID_A, page, 3'b001));
+    void'(send_fault((c + 1) % 4, 3, 3, PASID_A, page + 1, 3'b001));
+    wait_requests(first + 2, 100, "join burst groups");
+    wait_clk(4);
+    start = cycle + 4;
+    for (int k = 0; k < 16; k++) begin
+      faults[2 * k]     = send_fault(c, k / 4, k % 4, PASID_A, page, 3'b001, start + 2 * k);
+      faults[2 * k + 1] = send_fault(c, k / 4, k % 4, PASID_A, page + 1, 3'b001, start + 2 * k);
+    end
+    wait_sent(200, "join burst");
+    wait_clk(6);
+    for (int k = 1; k < 32; k++)
+      if (faults[k].accept_cycle != faults[0].accept_cycle + k) begin
+        model.error($sformatf("join burst on port %0d: fault %0d taken at cycle %0d, fault 0 at %0d", c, k,
+                              faults[k].accept_cycle, faults[0].accept_cycle));
+        break;
+      end
+    expect_groups(PASID_A, page, 1, "join burst");
+    expect_groups(PASID_A, page + 1, 1, "join burst");
+    host.release_held(cycle + 1, 2);
+    host.hold = 0;
+    wait_idle(400, "join burst");
+  endtask
+
+  // A fault that would start a third run waits until the head run has been replayed, also when the
+  // second run's fault or a parked descriptor of its stream resolved in the cycle before. A third run
+  // let through would be replayed with the second run's page.
+  task automatic third_run_cluster(input int c);
+    bit [35:0] base;
+    int        other;
+    int        start;
+    for (int variant = 0; variant < 2; variant++)
+      for (int k = 0; k < 16; k++) begin
+        base = 36'hB0000 + 36'(c * 'h1000 + k * 'h10 + variant * 4);
+        if (variant == 0) begin
+          start = cycle + 3;
+          void'(send_fault(c, k / 4, k % 4, PASID_B, base, 3'b001, start));
+          void'(send_fault(c, k / 4, k % 4, PASID_B, base + 1, 3'b010, start));
+          void'(send_fault(c, k / 4, k % 4, PASID_B, base, 3'b100, start));
+        end
+        else begin
+          other = (k + 5) % 16;
+          void'(send_fault(c, k / 4, k % 4, PASID_B, base, 3'b001));
+          void'(send_fault(c, k / 4, k % 4, PASID_B, base + 1, 3'b010));
+          wait_sent(100, "third run, two runs stored");
+          wait_clk(8);
+          start = cycle + 3;
+          void'(send_fault(c, other / 4, other % 4, PASID_B, base + 2, 3'b001, start));
+          void'(send_parked(c, k / 4, k % 4, PASID_B, start + 1));
+          void'(send_fault(c, k / 4, k % 4, PASID_B, base + 2, 3'b100, start + 1));
+        end
+        wait_cluster_idle(c, 600, $sformatf("third run, variant %0d stream %0d", variant, k));
+      end
+  endtask
+
+  task automatic third_runs();
+    host.hold      = 0;
+    host.delay_min = 25;
+    host.delay_max = 35;
+    host.code_mode = pri_host::CODE_BY_PAGE;
+    fork
+      third_run_cluster(0);
+      third_run_cluster(1);
+      third_run_cluster(2);
+      third_run_cluster(3);
+    join
+    host.code_mode = pri_host::CODE_SUCCESS;
+  endtask
+
+  // Tail runs that become head runs before their response, once in every context
+  task automatic tail_promotion(input int pass, output int first_tail);
+    pri_group  head;
+    pri_group  tail;
+    bit [35:0] page;
+    int        first;
+    int        global;
+    first_tail = -1;
+    for (int j = 0; j < 64; j++) begin
+      global = (pass == 0) ? j : 63 - j;
+      page   = 36'hC000 + 36'(pass * 'h100 + global * 2);
+      first  = model.requests_total;
+      void'(send_fault(global / 16, (global % 16) / 4, global % 4, PASID_B, page, 3'b001));
+      void'(send_fault(global / 16, (global % 16) / 4, global % 4, PASID_B, page + 1, 3'b010));
+      wait_requests(first + 2, 60, "tail promotion");
+      head = take_held(PASID_B, page);
+      tail = take_held(PASID_B, page + 1);
+      if (tail != null && j == 0)
+        first_tail = int'(tail.index);
+      answer_at(head, cycle + 1, 0);
+      answer_at(tail, cycle + 30, 3);
+    end
+  endtask
+
+  // The second pass visits the contexts in reverse order from an index chosen so that each
+  // context's promoted tag is the complement of its tag in the first pass. Every bit of every
+  // promoted tag is then seen at 0 and at 1.
+  task automatic tail_promotions();
+    int first_tail;
+    int burn;
+    int first;
+    int start;
+    int tag_first;
+    int tag_second;
+    host.hold         = 1;
+    model.index_order = 1;
+    tail_promotion(0, first_tail);
+    host.hold = 0;
+    wait_idle(600, "tail promotion");
+    burn  = (128 - first_tail - (model.last_index + 1)) & 8'hFF;
+    first = model.requests_total;
+    start = cycle + 2;
+    for (int b = 0; b < burn; b++)
+      void'(send_fault(b % 4, (b / 4) % 4, (b / 16) % 4, PASID_A, 36'hC400 + 36'(b), 3'b001, start + 4 * b));
+    wait_requests(first + burn, 4 * burn + 100, "index burn");
+    wait_idle(600, "index burn");
+    host.hold = 1;
+    tail_promotion(1, first_tail);
+    host.hold = 0;
+    wait_idle(600, "tail promotion");
+    model.index_order = 0;
+    for (int global = 0; global < 64; global++) begin
+      tag_first  = group_index(PASID_B, 36'hC000 + 36'(global * 2 + 1));
+      tag_second = group_index(PASID_B, 36'hC100 + 36'(global * 2 + 1));
+      if (tag_first != 255 - tag_second)
+        model.error($sformatf("tail promotion: context %0d has tags %0d and %0d, not complements", global,
+                              tag_first, tag_second));
+    end
+  endtask
+
+  // A stream with one run takes a join of that run and then a second run, and a stream with two
+  // runs takes a join of its tail run, while its port goes on. Every stream first has had a tail
+  // run released before its head run.
+  task automatic two_runs_no_hold();
+    pri_group groups [2];
+    int       first;
+    host.hold = 1;
+    first     = model.requests_total;
+    for (int c = 0; c < 4; c++)
+      for (int k = 0; k < 16; k++) begin
+        send_run(c, k / 4, k % 4, PASID_A, 36'h4700, 0);
+        send_run(c, k / 4, k % 4, PASID_A, 36'h4701, 0);
+      end
+    wait_requests(first + 2, 200, "two runs history");
+    wait_sent(400, "two runs history");
+    wait_clk(10);
+    groups[0] = take_held(PASID_A, 36'h4700);
+    groups[1] = take_held(PASID_A, 36'h4701);
+    answer_at(groups[1], cycle + 1, 0);
+    answer_at(groups[0], cycle + 8, 0);
+    wait_idle(600, "two runs history");
+    host.hold = 1;
+    for (int phase = 0; phase < 4; phase++) begin
+      for (int c = 0; c < 4; c++)
+        for (int k = 0; k < 16; k++)
+          void'(send_fault(c, k / 4, k % 4, PASID_A, 36'h4702 + 36'(phase / 2), 3'(1 << (phase % 3))));
+      wait_sent(150, $sformatf("two runs, phase %0d", phase));
+      wait_clk(12);
+    end
+    expect_groups(PASID_A, 36'h4702, 1, "two runs");
+    expect_groups(PASID_A, 36'h4703, 1, "two runs");
+    host.release_held(cycle + 1, 3);
+    host.hold = 0;
+    wait_idle(800, "two runs");
+  endtask
+
   task automatic test_runs();
     pri_group group_a;
     pri_group group_b;
     int       first;
     int       cluster;
-    watchdog_limit = 9000;
+    watchdog_limit = 30000;
     bring_up();
+
+    for (int c = 0; c < 4; c++)
+      join_burst(c);
+    two_runs_no_hold();
+    third_runs();
+    tail_promotions();
 
     // Parked descriptors and run boundaries, answered in reverse and in order
     host.hold = 1;
@@ -1068,6 +1303,83 @@ module pri_tb;
     ahb_poll(ADDR_COUNTS, 32'hFFFF, 32'(model.unexpected), "unexpected response count");
     ahb_poll(ADDR_STATUS, 32'h10, 32'h10, "unexpected response flag");
     ahb_poll(ADDR_COUNTS, 32'h3F_0000, 32'h0, "no open group");
+    index_laps();
+  endtask
+
+  // Four laps of PRG index allocation with every other index free, so each index follows the last
+  // one allocated. In each lap one cluster keeps released runs stored: stream 0's run has been read
+  // into the replay output queue, the others wait in the SRAM. The new groups that reuse their
+  // indices must not release or recode those runs. A parked descriptor then finds stream 0 empty
+  // with the reused index open, and a fault that would start a third run behind it must wait.
+  task automatic index_laps();
+    pri_group  group_first;
+    pri_group  group_rest;
+    pri_group  group_reuse;
+    bit [35:0] lap_page;
+    bit [35:0] third_page;
+    int        first;
+    int        start;
+    int        cluster;
+    bit        reused;
+    watchdog_limit    = cycle + 14000;
+    host.hold         = 0;
+    host.delay_min    = 2;
+    host.delay_max    = 6;
+    host.code_mode    = pri_host::CODE_SUCCESS;
+    model.index_order = 1;
+    for (int target = 0; target < 4; target++) begin
+      lap_page   = 36'h5200 + 36'(target * 256);
+      third_page = 36'h5180 + 36'(target);
+      ready_low_until[target] = cycle + 100000;
+      host.hold = 1;
+      first     = model.requests_total;
+      void'(send_fault(target, 0, 0, PASID_C, 36'h5100 + 36'(target), 3'b001));
+      wait_requests(first + 1, 100, "first run of a lap");
+      for (int k = 1; k < 16; k++)
+        send_run(target, k / 4, k % 4, PASID_C, 36'h5110 + 36'(target), 5);
+      wait_requests(first + 2, 100, "released runs of a lap");
+      wait_sent(300, "released runs of a lap");
+      group_first = take_held(PASID_C, 36'h5100 + 36'(target));
+      group_rest  = take_held(PASID_C, 36'h5110 + 36'(target));
+      host.hold   = 0;
+      answer_at(group_first, cycle + 1, 6);
+      answer_at(group_rest, cycle + 12, 5);
+      wait_clk(30);
+      host.hold_one  = 1;
+      host.hold_page = lap_page + 36'(PRG_INDICES - 2);
+      start = cycle + 2;
+      for (int k = 0; k < PRG_INDICES; k++) begin
+        cluster = (target + 1 + k % 3) % 4;
+        void'(send_fault(cluster, (k / 3) % 4, (k / 12) % 4, PASID_A, lap_page + 36'(k), 3'b001,
+                         start + 4 * k));
+      end
+      wait_sent(1200, "index lap");
+      wait_requests(first + 2 + PRG_INDICES, 100, "index lap");
+      wait_clk(30);
+      host.hold_one = 0;
+      reused = 0;
+      foreach (model.all_groups[k])
+        if (group_rest != null && model.all_groups[k].request_cycle > group_rest.request_cycle &&
+            model.all_groups[k].index == group_rest.index)
+          reused = 1;
+      if (group_rest != null && !reused)
+        model.error($sformatf("index lap: PRG index %0d not given again", group_rest.index));
+
+      // Parked descriptor into the emptied stream, a join of the open group with its old index, then
+      // a new group: the last would be a third run
+      group_reuse = take_held(PASID_A, lap_page + 36'(PRG_INDICES - 2));
+      start = cycle + 2;
+      void'(send_parked(target, 0, 0, PASID_C, start));
+      void'(send_fault(target, 0, 0, PASID_A, lap_page + 36'(PRG_INDICES - 2), 3'b010, start));
+      void'(send_fault(target, 0, 0, PASID_A, third_page, 3'b001, start));
+      wait_clk(40);
+      expect_groups(PASID_A, third_page, 0, "fault behind two runs, one of them not replayed");
+      answer_at(group_reuse, cycle + 1, 0);
+      ready_low_until[target] = 0;
+      wait_idle(1000, "index lap");
+      model.last_index = -1;
+    end
+    model.index_order = 0;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1141,6 +1453,181 @@ module pri_tb;
     host.hold = 0;
     wait_idle(6000, "full replay queues");
     refault_percent = 0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: replay SRAM slots
+  // ---------------------------------------------------------------------------
+  task automatic wait_cluster_sent(input int c, input int limit, input string what);
+    for (int k = 0; k < limit; k++) begin
+      if (driver[c].queued() == 0)
+        return;
+      @(posedge clk);
+    end
+    model.error($sformatf("%s: cluster %0d has descriptors unsent after %0d cycles", what, c, limit));
+  endtask
+
+  function automatic int engine_stored(input int c, input int engine);
+    int total;
+    total = 0;
+    for (int s = 0; s < 4; s++)
+      total += model.stored(c * 16 + engine * 4 + s);
+    return total;
+  endfunction
+
+  task automatic wait_engine_drained(input int c, input int engine, input int limit, input string what);
+    for (int k = 0; k < limit; k++) begin
+      if (engine_stored(c, engine) == 0)
+        return;
+      @(posedge clk);
+    end
+    model.error($sformatf("%s: engine %0d of cluster %0d still holds %0d descriptors", what, engine, c,
+                          engine_stored(c, engine)));
+  endtask
+
+  task automatic wait_group(input bit [19:0] pasid, input bit [35:0] page, input string what);
+    for (int k = 0; k < 200 && group_count(pasid, page) == 0; k++)
+      @(posedge clk);
+    if (group_count(pasid, page) == 0)
+      model.error($sformatf("%s: no Page Request for page %h", what, page));
+  endtask
+
+  // One SRAM passes from 120 descriptors down to 60 and up to 120 while bursts of three writes
+  // alternate with reads, drains, then takes 240 descriptors with no reads. Every write and read on
+  // the way moves the free slot count, and the last fill needs all 240 slots.
+  task automatic slot_count_walk(input int c, input int pair);
+    bit [35:0] base;
+    pri_group  group;
+    int        start;
+    int        engine_a;
+    int        engine_b;
+    base     = 36'hA400 + 36'(c * 64 + pair * 16);
+    engine_a = pair * 2;
+    engine_b = pair * 2 + 1;
+    for (int s = 0; s < 4; s++) begin
+      send_run(c, engine_a, s, PASID_A, base, 24);
+      send_run(c, engine_b, s, PASID_A, base + 1, 4);
+    end
+    wait_cluster_sent(c, 400, "slot count walk, first fill");
+    wait_group(PASID_A, base, "slot count walk");
+    wait_group(PASID_A, base + 1, "slot count walk");
+    wait_clk(10);
+
+    // Reads of engine A's 100 descriptors, three writes of engine B in every nine cycles
+    group = take_held(PASID_A, base);
+    answer_at(group, cycle + 1, 0);
+    start = cycle + 4;
+    for (int k = 0; k < 40; k++)
+      void'(send_parked(c, engine_b, 0, PASID_A, start + 9 * (k / 3) + k % 3));
+    wait_cluster_sent(c, 400, "slot count walk, reads with writes");
+    wait_engine_drained(c, engine_a, 400, "slot count walk, reads with writes");
+
+    // Writes of engine A in three cycles of four, reads of engine B's 60 descriptors between them
+    group = take_held(PASID_A, base + 1);
+    answer_at(group, cycle + 1, 0);
+    start = cycle + 4;
+    void'(send_fault(c, engine_a, 0, PASID_A, base + 2, 3'b001, start));
+    for (int k = 1; k < 120; k++)
+      void'(send_parked(c, engine_a, 0, PASID_A, start + 4 * (k / 3) + k % 3));
+    wait_cluster_sent(c, 400, "slot count walk, writes with reads");
+    wait_engine_drained(c, engine_b, 400, "slot count walk, writes with reads");
+    wait_group(PASID_A, base + 2, "slot count walk");
+
+    // Reads alone, then writes alone up to 240
+    group = take_held(PASID_A, base + 2);
+    answer_at(group, cycle + 1, 0);
+    wait_engine_drained(c, engine_a, 400, "slot count walk, reads alone");
+    wait_clk(10);
+    for (int s = 0; s < 4; s++) begin
+      send_run(c, engine_a, s, PASID_A, base + 3, 29);
+      send_run(c, engine_b, s, PASID_A, base + 4, 29);
+    end
+    wait_cluster_sent(c, 600, "slot count walk, 240 descriptors");
+    wait_group(PASID_A, base + 3, "slot count walk");
+    wait_group(PASID_A, base + 4, "slot count walk");
+    wait_clk(10);
+    group = take_held(PASID_A, base + 3);
+    answer_at(group, cycle + 1, 0);
+    group = take_held(PASID_A, base + 4);
+    answer_at(group, cycle + 2, 0);
+    wait_cluster_idle(c, 800, "slot count walk");
+  endtask
+
+  task automatic test_slots();
+    pri_group  group;
+    bit [35:0] probe_page;
+    int        stored;
+    int        replayed;
+    watchdog_limit = 20000;
+    bring_up();
+
+    // Every stream of every engine pair stores and replays descriptors, so that each SRAM gives back
+    // the slots its streams own after reset and takes freed slots again
+    host.delay_min = 3;
+    host.delay_max = 30;
+    for (int round = 0; round < 3; round++) begin
+      for (int c = 0; c < 4; c++)
+        for (int k = 0; k < 16; k++)
+          send_run(c, k / 4, k % 4, PASID_A, 36'hA000 + 36'(round * 4 + k % 3), random.range(1, 6));
+      wait_idle(3000, "slot churn");
+    end
+
+    // 178 descriptors in each SRAM, then a two-descriptor run of each replayed
+    host.hold = 1;
+    for (int c = 0; c < 4; c++)
+      for (int p = 0; p < 2; p++)
+        for (int k = 0; k < 8; k++)
+          if (k == 0)
+            send_run(c, p * 2, 0, PASID_B, 36'hA100, 1);
+          else
+            send_run(c, p * 2 + k / 4, k % 4, PASID_B, 36'hA101, (k == 1) ? 25 : 24);
+    wait_sent(3000, "178 descriptors in each SRAM");
+    wait_clk(20);
+    stored = model.accepted_total - model.replayed_total;
+    if (stored != 8 * 178)
+      model.error($sformatf("%0d descriptors stored, %0d sent", stored, 8 * 178));
+    replayed = model.replayed_total;
+    group    = take_held(PASID_B, 36'hA100);
+    answer_at(group, cycle + 1, 0);
+    wait_replayed(replayed + 16, 200, "two-descriptor runs");
+    wait_clk(10);
+
+    // A fault into an SRAM with 64 free slots meets no hold
+    for (int q = 0; q < 8; q++)
+      void'(send_fault(q / 2, (q % 2) * 2, 0, PASID_C, 36'hA200 + 36'(q), 3'b001, cycle + 2 + 8 * q));
+    wait_clk(120);
+    for (int q = 0; q < 8; q++)
+      expect_groups(PASID_C, 36'hA200 + 36'(q), 1, $sformatf("fault into SRAM %0d with 64 free slots", q));
+
+    // Both engines of every pair at 120 descriptors: all 240 slots of every SRAM in use
+    for (int q = 0; q < 8; q++) begin
+      for (int k = 0; k < 43; k++)
+        void'(send_parked(q / 2, (q % 2) * 2, 0, PASID_C));
+      for (int s = 0; s < 4; s++)
+        for (int k = 0; k < 5; k++)
+          void'(send_parked(q / 2, (q % 2) * 2 + 1, s, PASID_B));
+    end
+    wait_sent(3000, "240 descriptors in each SRAM");
+    wait_clk(20);
+    stored = model.accepted_total - model.replayed_total;
+    if (stored != 8 * 240)
+      model.error($sformatf("%0d descriptors stored in the eight SRAMs, %0d sent", stored, 8 * 240));
+    host.delay_min = 2;
+    host.delay_max = 20;
+    host.release_held(cycle + 1, 2);
+    host.hold = 0;
+    wait_idle(4000, "full SRAMs");
+
+    host.hold = 1;
+    for (int pair = 0; pair < 2; pair++)
+      fork
+        slot_count_walk(0, pair);
+        slot_count_walk(1, pair);
+        slot_count_walk(2, pair);
+        slot_count_walk(3, pair);
+      join
+    host.hold = 0;
+    wait_idle(400, "slot count walk");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1231,6 +1718,43 @@ module pri_tb;
     wait_clk(300);
     traffic_on = 0;
     wait_idle(2000, "clk reset");
+    reset_phases();
+  endtask
+
+  // Resets of several lengths, falling at several phases of the register file's handshakes. An
+  // indirect read is in flight at each. Afterwards the read has completed, and the status mirror
+  // shows a new enable within the time the specification gives.
+  task automatic reset_phases();
+    logic [31:0] data;
+    watchdog_limit = cycle + 15000;
+    for (int k = 0; k < 12; k++) begin
+      start_traffic(50);
+      wait_clk(40 + 3 * k);
+      ahb_write(ADDR_PRG_INDEX, 32'(k * 21));
+      #((0.35 + 1.13 * k) * 1ns);
+      rst_n = 1'b0;
+      wait_clk(2);
+      traffic_on = 0;
+      wait_clk(2 + (k * 7) % 19);
+      expect_disabled = 1;
+      clk_reset_release();
+      data = '1;
+      for (int r = 0; r < 40 && (data[5] !== 1'b0 || data[1] !== 1'b0); r++)
+        ahb_read(ADDR_STATUS, data);
+      if (data[1] !== 1'b0 || data[5] !== 1'b0)
+        model.error($sformatf("reset %0d: STATUS %h after the clk reset", k, data));
+      ahb_check(ADDR_PRG_STAT, 32'h1, 32'h1, $sformatf("reset %0d: indirect read across the clk reset", k));
+      ahb_check(ADDR_STATUS, 32'h1, 32'h0, $sformatf("reset %0d: core disabled after the clk reset", k));
+      ahb_write(ADDR_CLEAR, 32'h1);
+      expect_disabled = 0;
+      enable_core_timed($sformatf("reset %0d", k));
+      ahb_write(ADDR_PRG_INDEX, 32'(k));
+      ahb_poll(ADDR_PRG_STAT, 32'h3, 32'h1, $sformatf("reset %0d: indirect read after the clk reset", k));
+    end
+    start_traffic(60);
+    wait_clk(200);
+    traffic_on = 0;
+    wait_idle(2000, "reset phases");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1498,6 +2022,7 @@ module pri_tb;
     expect_disabled         = 0;
     hclk_checks             = 0;
     hreset_edges            = 0;
+    hcycle                  = 0;
     next_id                 = 0;
     request_ready_percent   = 100;
     request_low_until       = 0;
@@ -1558,6 +2083,7 @@ module pri_tb;
       "runs":       test_runs();
       "responses":  test_responses();
       "limits":     test_limits();
+      "slots":      test_slots();
       "clk_reset":  test_clk_reset();
       "hclk_reset": test_hclk_reset();
       "registers":  test_registers();
