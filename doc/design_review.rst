@@ -12,18 +12,16 @@ alone. Findings OP-1 to OP-5 concern ordinary operation, LIM-1 to LIM-5 limits,
 errors and mode changes, and BUD-1 to BUD-3 the budgets. A second review of
 the plan gave cases R2-1 to R2-6. The specification written from the fixed
 plan was then reviewed in the same way and gave cases S-1 to S-7, which led
-to the present revision of the design. Each finding below held for the
-document reviewed and is fixed in the Waddington-PRI Specification and the
+to the present revision of the design. The protocol models gave cases M-1 to
+M-3 (Waddington-PRI Specification, section 13), and a simulation of hclk
+resets gave case V-1. Each finding below held for the document or design
+examined and is fixed in the Waddington-PRI Specification and the
 Waddington-PRI Interface. Severity is high where the design would fail a
 requirement or sign-off, and medium where it would lose rate or margin.
 
 The table below gives each finding with the test or run that covers it. Bench
 runs are named by their test, and the message model and pipeline model run
-under make model. Both models describe the coalescing, free and index rules
-as they stood before this revision (retry, pending counters, and an index
-kept while a stream holds its tag). They are therefore not named for the rows
-whose fix this revision changed, and those rows rest on the bench runs. A case
-that no bench run reaches is said so in its row.
+under make model. A case that no bench run reaches is said so in its row.
 
 .. list-table::
    :header-rows: 1
@@ -215,9 +213,7 @@ that no bench run reaches is said so in its row.
        unreleased with the same tag. The broadcast matches only unreleased
        runs. Released runs are never matched again, so an index is reused
        as soon as its coalescing entry is freed.
-     - test=runs, test=random. No bench run reuses an index while a
-       released run with it is stored, because reuse needs all 256 indices
-       to pass.
+     - test=runs, test=responses (index laps), test=random
    * - S-3
      - The slot check asks for two free slots. Two engines of a pair at 120
        descriptors need all 240 slots, and a returned descriptor that needs
@@ -264,3 +260,45 @@ that no bench run reaches is said so in its row.
        was never taken.
      - test=clk_reset. No bench run makes a clk reset shorter than the
        synchronizer delay to hclk.
+   * - M-1
+     - Index reuse behind a released run, as found by the message model. A
+       replayed descriptor faults again, its new group reuses the index of
+       a released run still stored in its stream, and the fault is appended
+       to that run and replayed with the old group's code.
+     - high
+     - The append rule of S-2. A released-at-once result always starts a
+       new run, and the broadcast matches only unreleased runs, so an index
+       is reused as soon as its entry is freed.
+     - test=responses (index laps), message model
+   * - M-2
+     - Software enables the core after a clk reset as soon as the host holds
+       no old Page Request. A response sent just before is still on its way,
+       the restarted allocator gives its index and PASID to a new group, and
+       the response releases that group.
+     - high
+     - Software enables the core only once every response to an old
+       request has arrived. COUNTS[15:0] has then risen by the number of
+       old requests answered, and the host has reported the others
+       discarded.
+     - test=clk_reset, message model
+   * - M-3
+     - The host repeats a PRG Response. A repeat in a later cycle matches a
+       new group that reuses the index with the same PASID and releases it.
+     - high
+     - R1 checks again that the entry is still open, so a repeat in the
+       next cycle is unexpected. The host sends exactly one response for
+       each Page Request, and round robin allocation bounds how soon an
+       index returns.
+     - test=responses, test=random, pipeline model
+   * - V-1
+     - An hclk reset drops a request that the clk side is already
+       answering. The answer is still in the synchronizers when the reset
+       ends and completes the first new request, so the status mirror
+       captures a stale snapshot. A sweep of 480 hclk resets gave 266 stale
+       captures.
+     - high
+     - No handshake starts until seven hclk cycles after hrst_n rises. A
+       CTRL or PRG_INDEX write in the first cycle after hrst_n is taken and
+       queued. The same sweep gave no stale capture.
+     - test=hclk_reset, test=registers. The 480-reset sweep is not one of
+       the bench runs.

@@ -51,8 +51,11 @@ edge that follows the fall of rst_n, and the first transfer after the reset
 can complete at the fifth edge after rst_n rises. The register file's
 handshakes stay correct however short the clk reset is. hrst_n resets the
 hclk domain and must be released on an hclk edge, as AHB-Lite requires. The
-two resets can be asserted independently and in either order. The behavior of
-each reset alone is given in the Waddington-PRI Interface, section 8.
+register file takes a transfer in the first cycle after hrst_n rises, and a
+CTRL or PRG_INDEX write is queued until its handshake with clk can start a
+few hclk cycles later. The two resets can be asserted independently and in
+either order. The behavior of each reset alone is given in the
+Waddington-PRI Interface, section 8.
 
 3 Port timing budgets
 =====================
@@ -120,17 +123,29 @@ The static IR drop inside the block is at most 3% of the supply on each rail,
 own drop on the way to those pins. The chip's IR budget must therefore leave
 this block its 3% and take the drop of its own grid from the remainder.
 
-5 Host rule after a clk reset
-=============================
+5 Host and software rules
+=========================
+
+The block matches a PRG Response to its group by index and PASID alone, so
+it cannot tell a repeated or stale response from the answer to a new group
+that has taken the same index and PASID. Two rules keep such responses away
+from new groups.
+
+The host sends exactly one PRG Response for each Page Request. A repeat in
+the cycle after the first response is dropped as unexpected. A later repeat
+is dropped only while no new group has its index and PASID. The round robin
+allocation bounds how soon an index is given again (Waddington-PRI
+Interface, section 7), and a repeat is harmless only when it arrives within
+that distance.
 
 A reset of clk alone drops every open group and restarts the PRG indices,
-while the host may still hold Page Requests sent before the reset. A late
-response to one of them could match a new group with the same index and
-PASID and release it before its page is mapped. The core therefore stays
-disabled after a clk reset. Software sets CTRL.enable again only after the
-host has answered or discarded every Page Request sent before the reset.
-Responses that arrive before then match no group and are counted as
-unexpected.
+while the host may still hold Page Requests sent before the reset. The core
+therefore stays disabled after a clk reset. Software sets CTRL.enable again
+only once every response to a Page Request sent before the reset has
+arrived. Each of these responses matches no group and counts as unexpected,
+so software waits until COUNTS[15:0], which the reset cleared, has risen by
+the number of old requests that the host answered, and until the host reports
+that it has discarded the others.
 
 6 Engine port rules
 ===================

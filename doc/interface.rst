@@ -374,7 +374,8 @@ A response matches a group when index bit 8 is 0, index bits 7:0 equal the
 group's index, the PASID equals the group's PASID and the group is open
 (allocated and not yet answered). Any other response is unexpected. It is
 counted in COUNTS[15:0], which saturates at 65,535, it sets STATUS[4], and it
-is dropped. Duplicate and stale responses are unexpected.
+is dropped. A repeated or stale response is unexpected unless a new open group
+has taken its index and PASID (section 7).
 
 3.5 Response codes
 ------------------
@@ -438,6 +439,11 @@ A PRG Response that matches a group answers it. Every descriptor of the group
 is released with the response code, whether it joined before or in the cycle
 of the response. A failure returns the descriptors with error 1. They are
 replayed and are never dropped.
+
+The host must send exactly one PRG Response for each Page Request. A repeat
+in the cycle after the first response is dropped as unexpected. A later
+repeat is dropped as long as no new open group has its index and PASID, and
+otherwise it answers that group (section 7).
 
 4.3 Replay order
 ----------------
@@ -718,17 +724,22 @@ address or resource, or states that the order is free. A key is the pair
      - An index is given to a new group only after the earlier group with
        that index has been answered and its coalescing entry freed.
        Descriptors of the earlier group still stored keep their code and
-       page and are never released or joined by the new group. The value
-       chosen is free, apart from bit 8 being 0 and no two open groups
-       sharing an index.
-   * - Two responses for one group, in consecutive cycles or later
-     - The first answers the group. The second is unexpected, also when it
-       follows in the next cycle.
+       page and are never released or joined by the new group. Indices are
+       given in turn (round robin), starting after the last index
+       allocated, and every index that is still held is skipped. An index
+       is given again only after at least 87 other allocations. Bit 8 is
+       always 0.
+   * - Two responses for one group
+     - The first answers the group. The second is unexpected when it follows
+       in the next cycle, or later while no new open group has its index
+       and PASID. The host sends one response for each Page Request
+       (section 4.2).
    * - Response with index bit 8 set, another PASID, or no open group
      - Unexpected. This covers stale responses from before a clk reset.
-   * - Stale response whose index and PASID match a new open group
-     - Taken as that group's response. The host rule of the Waddington-PRI
-       Integration Notes prevents this case.
+   * - Repeated or stale response whose index and PASID match a new open
+       group
+     - Taken as that group's response. The host rule of section 4.2 and the
+       software rule of section 8.1 prevent this case.
    * - Fault that would start a third run in its stream
      - Waits, and holds the fault port of its cluster, until the stream's
        head run has been replayed. Nothing is lost and the order is kept.
@@ -756,6 +767,9 @@ address or resource, or states that the order is free. A key is the pair
    * - CTRL write or PRG_INDEX write while STATUS[1] is 1
      - The CTRL write is cancelled and sets STATUS[3]. The indirect read
        completes with PRG_STAT[1] set.
+   * - CTRL write or PRG_INDEX write in the first cycles after hrst_n rises
+     - Taken and queued, with STATUS[2] or STATUS[5] at 1. Its handshake
+       starts once the hclk side has settled (section 8.2).
 
 8 Resets
 ========
@@ -837,9 +851,16 @@ completes with PRG_STAT[1] set.
 
 A response offered at the rise of rst_n completes at edge 5 and is
 unexpected, as is every response until new groups exist. The fault ports stay
-not ready until software sets CTRL.enable, which it does only after the host
-has answered or discarded every Page Request sent before the reset.
-rpl{c}_valid and pcie_req_valid stay 0 until new faults arrive.
+not ready until software sets CTRL.enable. rpl{c}_valid and pcie_req_valid
+stay 0 until new faults arrive.
+
+Software sets CTRL.enable only once every response to a Page Request sent
+before the reset has arrived. The allocator restarts after the reset, and a
+response still on its way could otherwise answer a new group with the same
+index and PASID. Each old response counts as unexpected, so software waits
+until COUNTS[15:0], which the reset cleared, has risen by the number of old
+requests that the host answered, and until the host reports that it has
+discarded the others.
 
 8.2 Reset of hclk alone
 -----------------------
@@ -853,10 +874,15 @@ The core does not change. Its enable, groups, stored descriptors and counts
 stay as they are. CTRL, PRG_INDEX, PRG_STAT, PRG_DATA0, PRG_DATA1 and
 STATUS[2], STATUS[3] and STATUS[5] read 0. A CTRL write in progress at the
 reset either reaches the core or is lost, and STATUS[0] shows which. An
-indirect read in progress is abandoned. A CTRL or PRG_INDEX write after the
-reset is queued, with STATUS[2] or STATUS[5] at 1, until the clk side has
-finished the handshake that was in progress. The mirrored fields read 0 until
-the first snapshot arrives.
+indirect read in progress is abandoned.
+
+No handshake with the clk side starts until seven hclk cycles after hrst_n
+rises. The clk side may be answering a request that the reset dropped, and
+its answer has left the synchronizers by then, so it cannot complete a new
+configuration write, status mirror or indirect read. A CTRL or PRG_INDEX
+write from the first cycle after hrst_n rises is taken and queued, with
+STATUS[2] or STATUS[5] at 1, and its handshake starts once the seven cycles
+have passed. The mirrored fields read 0 until the first snapshot arrives.
 
 9 Figures
 =========

@@ -567,21 +567,20 @@ data.
 
 The block uses 256 PRG indices. An index is busy from its allocation until its
 coalescing entry is freed, and it is returned to the allocator a few cycles
-later, one index per cycle. The allocator steps through the indices in turn
-from the last one allocated and prefetches the next free one into a
-register. At most 40 entries hold an index, so at least 216 indices are free
-at any time.
+later, one index per cycle. The allocator steps through the 256 indices in
+turn (round robin), starting after the last index allocated, and skips every
+index that is still busy. It prefetches the next free index into a register.
+At most 40 entries hold an index, so at least 216 indices are free at any
+time. The bench run test=responses checks this order over four laps of the
+indices.
 
 A stream can still hold runs with the tag of a freed entry. Every such run is
 released, because the entry was answered and its broadcast has passed, and a
 descriptor that joined later was released at once. A released run is never
 matched again, by a broadcast or by the append rule, so a new group with the
 same index can neither release an old run nor have its descriptors appended
-to one. The index can therefore be reused as soon as its entry is freed. The
-design before this revision kept an index busy while any stream held a run
-with its tag. That rule is not needed under the append rule of section 4.2,
-and it let a released run that waits behind an unanswered head run keep its
-index for as long as the host takes to answer.
+to one. The index can therefore be reused as soon as its entry is freed
+(section 13.2).
 
 5 Clocks, resets and modes
 ==========================
@@ -668,6 +667,15 @@ core, and after a short clk reset a write could be reported cancelled although
 the core had taken it. The hclk side leaves its own reset with its requests
 low and sends a new request only when the acknowledge and the refusal of the
 previous one are low.
+
+After an hclk reset the hclk side starts no handshake until seven hclk cycles
+after hrst_n rises. The reset can drop a request that the clk side is already
+answering, and that answer can still be in the synchronizers when the reset
+ends. Without the wait it could complete the first new request, and the
+status mirror would capture a stale snapshot. The seven cycles cover the clk
+side's reply to the dropped request and both synchronizer delays. The slave
+still takes a transfer in the first cycle after hrst_n rises, and a CTRL or
+PRG_INDEX write in that cycle is queued until the wait has passed.
 
 A configuration write that has not been sent when the hclk side sees the core
 in reset is cancelled, and so is a write that the clk side refuses. Either
@@ -897,8 +905,9 @@ largest risks are the coalescing key broadcast (four 56-bit keys to every
 entry, wire-bound), the trunk delay on the SRAM read paths and the replay
 merge, and the north ports, whose wires cross the SRAM band. The table below
 gives the block's other targets. The measured figures come from the run
-``signoff run signoff/pri.toml --only lock,design,bench`` at commit dfaa600,
-and the figures are defined in the Waddington-PRI Interface, section 9.
+``signoff run signoff/pri.toml --only lock,design,bench,coverage,mutants`` at
+commit ed14e77, and the figures are defined in the Waddington-PRI Interface,
+section 9. The other results of that run are given in section 12.
 
 .. list-table::
    :header-rows: 1
@@ -936,6 +945,7 @@ and the figures are defined in the Waddington-PRI Interface, section 9.
 The throughput figure is one descriptor in every cycle of each cluster's
 drain phase. It exceeds 3,500 by 0.2 because the bench's clock period is
 1.1428 ns.
+
 10 Test
 =======
 
@@ -986,3 +996,231 @@ Beyond the banned-cell swaps and their legalization, fewer than 5% of the
 instances are added or resized. The outline, macros and pins do not change,
 and the ECO database holds no banned instance. The ECO has its own sign-off
 configuration with the same limits and a table of the frozen design's figures.
+
+12 Verification
+===============
+
+12.1 Testbench
+--------------
+
+The self-checking testbench drives the four fault ports, the PRG Response
+port and the AHB-Lite port, and checks every replay, Page Request and
+register read against its reference model. It has twelve runs, named by
+their test. The table below gives what each run covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Content
+   * - test=workload
+     - Replay queues filled while the responses are held back, then drained
+       with no fault traffic. Gives the throughput figure and the activity
+       for the power analysis.
+   * - test=latency
+     - Fault to Page Request and PRG Response to first replay, without
+       contention.
+   * - test=coalesce
+     - Faults on one page in one cycle and in consecutive cycles on several
+       ports, ports held between acceptance and resolve, faults around the
+       response cycle, and faults compared in the cycle in which their entry
+       is freed.
+   * - test=runs
+     - Parked descriptors and run boundaries, third-run holds, a response
+       while the head run is read, faults into an SRAM that is being
+       drained, replayed descriptors that fault again, and one-descriptor
+       runs.
+   * - test=responses
+     - Failure codes, responses with another PASID or with index bit 8 set,
+       repeated and stale responses, and four laps of PRG index allocation
+       that check the round robin order and reuse the indices of released
+       runs still stored.
+   * - test=limits
+     - Full coalescing table, long backpressure on pcie_req_ready and on
+       every rpl{c}_ready, and full replay queues under the 120-descriptor
+       rule with replays that fault again.
+   * - test=slots
+     - Replay SRAM slots. Every stream gives back the slots it owns after
+       reset and takes freed ones, every SRAM holds 240 descriptors, and the
+       free count is followed through mixed writes and reads.
+   * - test=clk_reset
+     - Resets of clk in traffic with an indirect read and a CTRL write in
+       progress, stale responses offered across the reset and counted before
+       the core is enabled, and resets falling at several phases of the
+       register file's handshakes.
+   * - test=hclk_reset
+     - Resets of hclk during an indirect read and with the status mirror
+       busy, and an access in the first cycle after hrst_n rises, while the
+       core keeps running.
+   * - test=registers
+     - Reset values, unmapped offsets, enable and disable, indirect reads
+       of open, successful and failed groups, the open-group and
+       unexpected-response counts, and the state a clk reset leaves.
+   * - test=random, seeds 1 and 2
+     - Random traffic within the engine port rules, with failures, repeated
+       and unexpected responses, replays that fault again and backpressure.
+
+12.2 Results
+------------
+
+The table below gives the results of the run
+``signoff run signoff/pri.toml --only lock,design,bench,coverage,mutants`` at
+commit ed14e77, and of the project's own checks make xcheck and
+make scan-shift.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Check
+     - Limit
+     - Result
+     - Run
+   * - Bench runs
+     - all pass
+     - 12 of 12 pass
+     - sign-off run at ed14e77
+   * - Line coverage
+     - 90%
+     - 99.6%
+     - sign-off run at ed14e77
+   * - Branch coverage
+     - 90%
+     - 99.1%
+     - sign-off run at ed14e77
+   * - Mutants caught, all logic
+     - 26 of 30
+     - 30 of 30
+     - sign-off run at ed14e77
+   * - Mutants caught, control logic
+     - 14 of 20
+     - 17 of 20
+     - sign-off run at ed14e77
+   * - No unknown control output after reset (four-state)
+     - pass
+     - pass
+     - make xcheck, on the RTL
+   * - Scan shift through all 17 chains
+     - pass
+     - pass
+     - make scan-shift, on the placed netlist
+
+Three control mutants survive, and each needs a better test.
+
+13 Protocol model findings
+==========================
+
+13.1 Models
+-----------
+
+The fault and release protocol was model-checked before its RTL was
+written, with two Murphi models that are run by make model. In the message
+model the engines, the block and the host exchange faults, Page Requests, PRG
+Responses and replays as atomic steps, and a reset of clk alone is included.
+The pipeline model follows the fault and release pipelines cycle by cycle,
+with all their tables. Both models check that no PRG index is allocated while
+anything still holds it, that a response answers only its own group, that
+every replay carries the right code, and that each stream is replayed in
+order, without loss or duplication and with at most two runs. The message
+model checks that the block can always drain, and the pipeline model that
+every state can reach an empty block and that faults on one page accepted in
+the same or consecutive cycles land in one group.
+
+The models are checked at the smallest sizes at which requests collide. The
+table below gives them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Model
+     - Size
+     - Left out
+   * - Message
+     - Two engines on one fault port with one stream each, three PRG
+       indices, three replay slots, two pages, two coalescing entries and
+       two response codes
+     - Timing, the PRG table, the register file, the access and page fields
+       of the words, a second stream of an engine and a second fault port
+   * - Pipeline
+     - Two ports, each with one engine, one stream and one replay SRAM of
+       five slots, two PRG indices, two pages, two coalescing entries, two
+       response codes and intake FIFOs of two entries
+     - The PASID, the clk reset, the PRG table, the Page Request FIFO, the
+       second SRAM of a cluster, the output queue, read credits and
+       rpl{c}_ready stalls
+
+Only the smallest pipeline size finishes the liveness check, and one size is
+bounded at 28 cycles, about two round trips from fault to replay. The full
+list of what each model leaves out is given in the Waddington-PRI protocol
+models notes. Each finding below is also a sequence of a bench run.
+
+13.2 Index reuse behind a released run
+--------------------------------------
+
+In the message model an index was reused as soon as its coalescing entry was
+freed, while a stream still stored a released run that carried the index as
+its tag. A replayed descriptor of that stream faulted again and opened a new
+group on the reused index. The cluster appended the new fault to the old
+released run, because the tags were equal, and replayed it with the old
+group's code before its own page was mapped.
+
+Keeping the index busy while any stream run carries it removes the failure,
+but a released run that waits behind an unanswered head run would then hold
+its index for as long as the host takes to answer. The design takes the
+append rule of section 4.2 instead. A descriptor joins a tail run only when
+its group is unanswered and the tail run is unreleased with the same tag, or
+when it is parked behind stored descriptors. A result released at once
+always starts a new run, and the broadcast matches only unreleased runs. A
+released run is never matched again, so an index can be reused as soon as
+its entry is freed. The bench run test=responses repeats the case in four
+laps of index allocation, each of which reuses the indices of released runs
+still stored in one cluster.
+
+13.3 Stale response after a reset of clk
+----------------------------------------
+
+With software enabling the core as soon as the host held no Page Request
+from before a clk reset, the message model found a response that the host
+had sent just before and that was still on its way to the block. The
+allocator had restarted, a new group took the same index and PASID, and the
+old response released it before its page was mapped. The block cannot tell
+such a response from the answer to the new group, so the rule is one for
+software. The core is enabled only once every response to a Page Request sent
+before the reset has arrived (Waddington-PRI Interface, section 8.1). Each of
+these responses is unexpected, so COUNTS[15:0] shows their arrival. The
+bench run test=clk_reset offers stale responses across a reset and enables
+the core only after they have been counted.
+
+13.4 Repeated response
+----------------------
+
+An earlier pipeline model let the host repeat a response in any later cycle.
+A late repeat matched a new group on the reused index and released it. A repeat in the cycle after the first passes the R0
+compare while the first marks the entry answered, and R1 checks again that
+the entry is still open, so the repeat is dropped as unexpected. The pipeline
+model checks this case. A later repeat cannot be told apart from the answer
+to a new group with the same index and PASID. The host therefore sends
+exactly one PRG Response for each Page Request (Waddington-PRI Interface,
+section 4.2). A repeat is harmless only while its index has not been
+allocated again, and the round robin allocator bounds how soon that can
+happen (Waddington-PRI Interface, section 7). The message model assumes that
+a repeat arrives within that distance. The bench run test=responses sends
+repeats one, two and 15 cycles after the first response and expects each to
+be unexpected, and test=random sends repeats at random.
+
+13.5 Free rule with a full table
+--------------------------------
+
+The first design freed an answered entry when pending counters, loaded with
+the faults then in flight on each port, had run down to zero. With every
+entry open and 16 faults on new pages waiting for an entry, each answered
+entry loaded its counters with these waiting faults, which could resolve only
+after an entry was freed, so no entry was ever freed (Waddington-PRI Design
+Review, S-1). Resolve queues that compare each fault once replaced the
+counters (sections 2.2 to 2.4). A queued hit pins its entry, only queued
+faults pin entries, and at most 16 of the 24 or more entries are pinned, so a
+waiting miss finds a free entry once groups have been answered. The pipeline
+model checks that every state can reach an empty block. The bench run
+test=limits fills the coalescing table with distinct pages and no response.
