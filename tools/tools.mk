@@ -27,9 +27,15 @@ RUN_SYNTH       = gatesyn $(SYNTH_SCRIPT)
 # ---------------------------------------------------------------------------
 # $(RUN_LAYOUT) SCRIPT
 RUN_LAYOUT      = laypnr -threads $(NUM_CORES) -no_init -no_splash -exit
+LAYOUT_HOOKS    = tools/layout_hooks.tcl
+export LAYOUT_HOOKS
 
-# Pictures and the floorplan check run in OpenROAD itself, on the DEF.
+# Pictures, the floorplan and clock checks and the extraction of the
+# hand-off parasitics run in OpenROAD itself, on the DEF.
 RUN_OPENROAD    = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+
+# The GDS merge runs in a Python that has KLayout's module.
+RUN_KLAYOUT     = $(or $(PYTHON_EXE),python3)
 
 # ---------------------------------------------------------------------------
 # Equivalence: eqcheck, placed netlist against the RTL
