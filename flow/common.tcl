@@ -12,6 +12,9 @@ set macro_cells  {fakeram_256x128 fakeram_256x64}
 file mkdir $reports_dir
 set_thread_count $::env(NUM_CORES)
 
+# Steps that need the layout tool's own commands
+source $::env(LAYOUT_HOOKS)
+
 # ---------------------------------------------------------------------------
 # Views
 # ---------------------------------------------------------------------------
@@ -28,14 +31,30 @@ proc read_physical_views {} {
 
 # Slow corner, RVT first as in synthesis
 proc read_timing_views {} {
+  read_corner_libraries SS
+}
+
+# From the clock tree on, both corners are timed in one session, each for
+# setup and hold. SS binds setup and FF binds hold.
+proc read_corner_views {} {
+  define_corners slow fast
+  read_corner_libraries SS -corner slow
+  read_corner_libraries FF -corner fast
+}
+
+# Each group is read at the release that the platform names. FF holds a
+# later, partial SIMPLE library beside it.
+proc read_corner_libraries {kit_corner args} {
+  set releases {INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120}
   foreach vt {RVT LVT SLVT} {
-    foreach group {INVBUF SIMPLE AO OA} {
-      read_liberty [glob $::lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+    dict for {group release} $releases {
+      read_liberty {*}$args $::lib_dir/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_$release.lib.gz
     }
-    read_liberty [glob $::lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib]
+    read_liberty {*}$args $::lib_dir/asap7sc7p5t_SEQ_${vt}_${kit_corner}_nldm_220123.lib
   }
+  # The SRAMs have one view, which serves every corner
   foreach macro $::macro_cells {
-    read_liberty $::lib_dir/$macro.lib
+    read_liberty {*}$args $::lib_dir/$macro.lib
   }
 }
 
@@ -43,12 +62,19 @@ proc set_wire_values {} {
   source $::platform_dir/setRC.tcl
 }
 
+# The clock tree is estimated on M5, the layer that carries most of its
+# wire, in place of the platform's clock value, which is nearly three
+# times as resistive.
+proc set_tree_wire_values {} {
+  set_wire_rc -clock -layer M5
+}
+
 # ---------------------------------------------------------------------------
 # Stage files
 # ---------------------------------------------------------------------------
-proc load_stage {name} {
+proc load_stage {name {views read_timing_views}} {
   read_db $::results_dir/$name.odb
-  read_timing_views
+  $views
   set_wire_values
 }
 
@@ -63,6 +89,19 @@ proc write_report {name script} {
   puts -nonewline $channel $output
   close $channel
   puts -nonewline $output
+}
+
+# Worst setup and hold slack and their totals at each corner
+proc report_corner_slack {} {
+  foreach corner {slow fast} {
+    set scene  [sta::find_scene $corner]
+    set values {}
+    foreach side {max min} {
+      lappend values [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+      lappend values [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+    }
+    puts [format "%-5s setup WNS %8.1f TNS %10.1f   hold WNS %8.1f TNS %10.1f ps" $corner {*}$values]
+  }
 }
 
 # ---------------------------------------------------------------------------
@@ -110,6 +149,37 @@ proc check_constraints {} {
     puts $output
     error "the constraints leave endpoints or ports unconstrained"
   }
+}
+
+# ---------------------------------------------------------------------------
+# Input port buffers
+# ---------------------------------------------------------------------------
+# Sign-off wants a buffer or inverter between each switching input and the
+# logic. Each input that drives anything else gets a buffer beside its pin,
+# which takes over all of the port's loads. Returns the count.
+proc buffer_input_ports {} {
+  set block [ord::get_db_block]
+  set core  [$block getCoreArea]
+  set inset [ord::microns_to_dbu 1.0]
+  set count 0
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name in {clk hclk}} continue
+    set net [get_nets -quiet -of_objects $port]
+    set logic [lmap load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      if {[regexp {^(BUF|HB|INV)} [get_property [get_cells -of_objects $load] ref_name]]} continue
+      set load
+    }]
+    if {![llength $logic]} continue
+    set box [[$block findBTerm $name] getBBox]
+    set x [expr {max([$core xMin] + $inset, min([$core xMax] - $inset, ([$box xMin] + [$box xMax]) / 2))}]
+    set y [expr {max([$core yMin] + $inset, min([$core yMax] - $inset, ([$box yMin] + [$box yMax]) / 2))}]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_full_name $net] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name port_buffer -net_name port
+    incr count
+  }
+  return $count
 }
 
 # ---------------------------------------------------------------------------

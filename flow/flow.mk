@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# flow.mk   Synthesis, floorplan and placement of pri
+# flow.mk   Synthesis, layout and hand-off views of pri
 # ---------------------------------------------------------------------------
 BUILD_DIR      ?= build/pri
 STAMP_DIR       = $(BUILD_DIR)/stamps
@@ -9,16 +9,21 @@ RTL_FILES      ?= rtl/pri_pkg.sv $(filter-out rtl/pri_pkg.sv,$(sort $(wildcard r
 include tools/tools.mk
 FUNC_SDC        = constraints/pri_func.sdc
 SDC_FILES       = constraints/pri.sdc $(FUNC_SDC) constraints/pri_shift.sdc
-FLOW_COMMON     = flow/common.tcl
+FLOW_COMMON     = flow/common.tcl tools/layout_hooks.tcl
 
 export RESULTS_DIR = $(BUILD_DIR)
 
-.PHONY: synth floorplan place equiv picture check-floorplan check-floorplan-bad FORCE
+.PHONY: synth floorplan place cts global-route route final gds spef equiv picture picture-routed \
+        check-floorplan check-floorplan-bad clock-report clock-report-bad slvt-share slvt-share-bad FORCE
 
-synth:     $(BUILD_DIR)/1_synth.v
-floorplan: $(BUILD_DIR)/2_5_scan_swap.odb
-place:     $(BUILD_DIR)/3_3_detail_place.odb
-equiv:     $(BUILD_DIR)/equiv/result.json
+synth:        $(BUILD_DIR)/1_synth.v
+floorplan:    $(BUILD_DIR)/2_5_scan_swap.odb
+place:        $(BUILD_DIR)/3_3_detail_place.odb
+cts:          $(BUILD_DIR)/4_2_repair.odb
+global-route: $(BUILD_DIR)/5_1_global_route.odb
+route:        $(BUILD_DIR)/5_2_detail_route.odb
+final:        $(BUILD_DIR)/5_3_fill.odb
+equiv:        $(BUILD_DIR)/equiv/result.json
 
 # ---------------------------------------------------------------------------
 # Content stamps
@@ -58,7 +63,7 @@ $(STAMP_DIR)/$(1): $(2) flow/$(1).tcl $(SDC_FILES) $(FLOW_COMMON) FORCE
 
 $(BUILD_DIR)/$(1).odb: $(STAMP_DIR)/$(1)
 	@mkdir -p $(LOG_DIR)
-	$(RUN_LAYOUT) flow/$(1).tcl > $(LOG_DIR)/$(1).log 2>&1 \
+	$$(RUN_LAYOUT) flow/$(1).tcl > $(LOG_DIR)/$(1).log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/$(1).log; exit 1; }
 endef
 
@@ -70,10 +75,60 @@ $(eval $(call layout_stage,2_5_scan_swap,$(BUILD_DIR)/2_4_power.odb))
 $(eval $(call layout_stage,3_1_global_place,$(BUILD_DIR)/2_5_scan_swap.odb))
 $(eval $(call layout_stage,3_2_scan_stitch,$(BUILD_DIR)/3_1_global_place.odb))
 $(eval $(call layout_stage,3_3_detail_place,$(BUILD_DIR)/3_2_scan_stitch.odb))
+$(eval $(call layout_stage,4_1_clock_tree,$(BUILD_DIR)/3_3_detail_place.odb))
+$(eval $(call layout_stage,4_2_repair,$(BUILD_DIR)/4_1_clock_tree.odb))
+$(eval $(call layout_stage,5_1_global_route,$(BUILD_DIR)/4_2_repair.odb))
+$(eval $(call layout_stage,5_2_detail_route,$(BUILD_DIR)/5_1_global_route.odb))
+$(eval $(call layout_stage,5_3_fill,$(BUILD_DIR)/5_2_detail_route.odb))
+
+# The detailed router runs on more threads than the other stages.
+$(BUILD_DIR)/5_2_detail_route.odb: private NUM_CORES := $(ROUTE_CORES)
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+# The GDS is streamed from the final DEF with the cells' own layouts. The
+# parasitics are extracted from the same DEF, written once for each corner,
+# and timed there.
+$(STAMP_DIR)/6_1_gds: $(BUILD_DIR)/5_3_fill.odb flow/6_1_gds.py FORCE
+	$(call content_stamp,$(BUILD_DIR)/5_3_fill.def flow/6_1_gds.py,$(RUN_KLAYOUT) $(PLATFORM_DIR))
+
+$(BUILD_DIR)/6_final.gds: $(STAMP_DIR)/6_1_gds
+	$(RUN_KLAYOUT) flow/6_1_gds.py $(BUILD_DIR)/5_3_fill.def $@ > $(LOG_DIR)/6_1_gds.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/6_1_gds.log; exit 1; }
+
+$(STAMP_DIR)/6_2_extract: $(BUILD_DIR)/5_3_fill.odb flow/6_2_extract.tcl $(SDC_FILES) $(FLOW_COMMON) FORCE
+	$(call content_stamp,$(BUILD_DIR)/5_3_fill.def flow/6_2_extract.tcl $(SDC_FILES) $(FLOW_COMMON),$(RUN_OPENROAD) $(PLATFORM_DIR) $(LIB_DIR))
+
+$(BUILD_DIR)/6_final_slow.spef: $(STAMP_DIR)/6_2_extract
+	$(RUN_OPENROAD) flow/6_2_extract.tcl > $(LOG_DIR)/6_2_extract.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/6_2_extract.log; exit 1; }
+
+gds:  $(BUILD_DIR)/6_final.gds
+spef: $(BUILD_DIR)/6_final_slow.spef
 
 # ---------------------------------------------------------------------------
 # Checks and pictures
 # ---------------------------------------------------------------------------
+# clk insertion delay and skew at SS on the extracted layout, and the SLVT
+# share of the final cells. Each must fail on the project's bad case.
+clock-report: $(BUILD_DIR)/6_final_slow.spef
+	CLOCK_DEF=$(BUILD_DIR)/5_3_fill.def CLOCK_SPEF=$(BUILD_DIR)/6_final_slow.spef \
+	  $(RUN_OPENROAD) scripts/clock_report.tcl > $(LOG_DIR)/clock_report.log 2>&1; \
+	  status=$$?; grep '^PASS\|^FAIL\|CHECK\|^  ' $(LOG_DIR)/clock_report.log; exit $$status
+
+clock-report-bad: $(BUILD_DIR)/6_final_slow.spef
+	@CLOCK_EDIT=tests/cases/clock_bad.tcl CLOCK_DEF=$(BUILD_DIR)/5_3_fill.def CLOCK_SPEF=$(BUILD_DIR)/6_final_slow.spef \
+	  $(RUN_OPENROAD) scripts/clock_report.tcl > $(LOG_DIR)/clock_report_bad.log 2>&1; \
+	  grep '^PASS\|^FAIL\|CHECK' $(LOG_DIR)/clock_report_bad.log; \
+	  grep -q '^CLOCK CHECK FAIL' $(LOG_DIR)/clock_report_bad.log
+
+slvt-share: $(BUILD_DIR)/5_3_fill.odb
+	tclsh scripts/slvt_share.tcl $(BUILD_DIR)/5_3_fill.def
+
+slvt-share-bad:
+	@! tclsh scripts/slvt_share.tcl tests/cases/slvt_bad.def
+
 check-floorplan: $(BUILD_DIR)/3_3_detail_place.odb
 	CHECK_DEF=$(BUILD_DIR)/3_3_detail_place.def $(RUN_OPENROAD) scripts/check_floorplan.tcl
 
@@ -89,3 +144,9 @@ picture: $(BUILD_DIR)/3_3_detail_place.odb
 	PICTURE_DEF=$(BUILD_DIR)/3_3_detail_place.def PICTURE_PNG=$(BUILD_DIR)/placed.png \
 	  $(RUN_OPENROAD) flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
 	convert $(BUILD_DIR)/placed.png -resize 60% -colors 16 doc/images/placed.png
+
+# doc/images/routed.png, the final layout with its wires
+picture-routed: $(BUILD_DIR)/5_3_fill.odb
+	PICTURE_DEF=$(BUILD_DIR)/5_3_fill.def PICTURE_PNG=$(BUILD_DIR)/routed.png PICTURE_WIRES=1 \
+	  $(RUN_OPENROAD) flow/picture.tcl > $(LOG_DIR)/picture_routed.log 2>&1
+	convert $(BUILD_DIR)/routed.png -resize 60% -colors 16 doc/images/routed.png

@@ -4,9 +4,11 @@
 include = "signoff/pri.limits.toml"
 design  = "design.json"
 
+# The routed and filled layout is given as its DEF, which sign-off's own
+# sessions read; the layout tool's .odb is not theirs to read.
 [files]
 synth = "build/pri/1_synth.v"
-def   = "build/pri/3_3_detail_place.def"
+def   = "build/pri/5_3_fill.def"
 gds   = "build/pri/6_final.gds"
 
 # ---------------------------------------------------------------------------
