@@ -33,6 +33,16 @@ bench:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_JOBS) --out build/signoff/mutants
 
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+# Everything from the sources to GDS and parasitics, the whole sign-off run,
+# then the project's own checks on the final layout and netlist.
+signoff: gds spef
+	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/pri
+	$(MAKE) clock-report slvt-share xcheck
+	$(MAKE) scan-shift xcheck-netlist SIM_NETLIST=$(BUILD_DIR)/5_3_fill.v
+
 early: $(BUILD_DIR)/3_3_detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_3_detail_place.def -j $(SIGNOFF_JOBS) --out build/signoff/early
 
