@@ -15,15 +15,15 @@ check_constraints
 # ---------------------------------------------------------------------------
 # Outline
 # ---------------------------------------------------------------------------
-# The core holds the synthesized cells and the macros at the starting
-# utilization, as a 1.4:1 rectangle with its long side north. Width and
-# height are rounded to 8 sites and 8 rows, which is also a whole number of
-# M5 and M4 tracks.
-set utilization  0.52
-set aspect       1.4
+# The outline was fixed at RTL freeze from the synthesized area (12,458.7
+# um2 of cells and 11,938.1 um2 of macros) at 52% utilization, as a 1.4:1
+# rectangle with its long side north, rounded to 8 sites and 8 rows, which
+# is also a whole number of M5 and M4 tracks. It stays fixed for the ECO.
+set core_width   256.176
+set core_height  183.600
 set core_space   2.16
-set width_step   0.432
-set height_step  2.16
+set die_width    [expr {$core_width + 2 * $core_space}]
+set die_height   [expr {$core_height + 2 * $core_space}]
 
 set cell_area  0.0
 set macro_area 0.0
@@ -36,12 +36,6 @@ foreach inst [[ord::get_db_block] getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_width  [expr {round(sqrt($core_area * $aspect) / $width_step) * $width_step}]
-set core_height [expr {round($core_width / $aspect / $height_step) * $height_step}]
-set die_width   [expr {$core_width + 2 * $core_space}]
-set die_height  [expr {$core_height + 2 * $core_space}]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area  [list 0 0 $die_width $die_height] \
