@@ -46,3 +46,13 @@ record of each run that decided something is named in the last column.
      - n/a
      - 12459
      - Trial synthesis and sizing
+   * - 3
+     - a414255
+     - fill, GDS, parasitics
+     - +108.1
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0
+     - 15949
+     - First pass to GDS, First whole sign-off run
