@@ -906,8 +906,10 @@ entry, wire-bound), the trunk delay on the SRAM read paths and the replay
 merge, and the north ports, whose wires cross the SRAM band. The table below
 gives the block's other targets. The measured figures come from the run
 ``signoff run signoff/pri.toml --only lock,design,bench,coverage,mutants`` at
-commit ed14e77, and the figures are defined in the Waddington-PRI Interface,
-section 9. The other results of that run are given in section 12.
+commit ed14e77 for the bench figures and from the routed layout for the
+others, and the figures are defined in the Waddington-PRI Interface, section
+9. The other results of that run are given in section 12. The IR drop takes
+the SRAMs' power from the requirements, so it is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -931,16 +933,16 @@ section 9. The other results of that run are given in section 12.
      - bench run test=workload
    * - clk insertion delay, skew
      - 350 ps, 80 ps
-     - not yet run
-     - clock insertion and skew script
+     - 274.4 ps, 44.3 ps
+     - clock insertion and skew script (make clock-report), commit a414255
    * - SLVT share
      - 35% of cells
-     - not yet run
-     - SLVT share script
+     - 3.5%
+     - SLVT share script (make slvt-share), commit a414255
    * - Static IR drop
      - 3% each rail
-     - not yet run
-     - sign-off ir check
+     - 1.38% VDD, 1.39% VSS (estimate)
+     - sign-off ir check, whole run A in the run records
 
 The throughput figure is one descriptor in every cycle of each cluster's
 drain phase. It exceeds 3,500 by 0.2 because the bench's clock period is
