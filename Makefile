@@ -36,12 +36,16 @@ mutants:
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
-# Everything from the sources to GDS and parasitics, the whole sign-off run,
-# then the project's own checks on the final layout and netlist.
+# Everything from the sources to GDS and parasitics, the project's own checks
+# on the final layout and netlist, then the whole sign-off run, which writes
+# its main figures to runs/signoff.csv (commit that file after the run).
+# Every piece runs even when an earlier one fails; the target fails if any did.
 signoff: gds spef
-	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/pri
-	$(MAKE) clock-report slvt-share xcheck
-	$(MAKE) scan-shift xcheck-netlist SIM_NETLIST=$(BUILD_DIR)/5_3_fill.v
+	@status=0; \
+	$(MAKE) clock-report slvt-share xcheck || status=1; \
+	$(MAKE) scan-shift xcheck-netlist SIM_NETLIST=$(BUILD_DIR)/5_3_fill.v || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff/pri || status=1; \
+	echo "make signoff: exit $$status"; exit $$status
 
 early: $(BUILD_DIR)/3_3_detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_3_detail_place.def -j $(SIGNOFF_JOBS) --out build/signoff/early
