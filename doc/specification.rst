@@ -934,15 +934,15 @@ the SRAMs' power from the requirements, so it is an estimate.
    * - clk insertion delay, skew
      - 350 ps, 80 ps
      - 274.4 ps, 44.3 ps
-     - clock insertion and skew script (make clock-report), commit a414255
+     - clock insertion and skew script (make clock-report), make signoff at commit 436ee99
    * - SLVT share
      - 35% of cells
      - 3.5%
-     - SLVT share script (make slvt-share), commit a414255
+     - SLVT share script (make slvt-share), make signoff at commit 436ee99
    * - Static IR drop
      - 3% each rail
      - 1.38% VDD, 1.39% VSS (estimate)
-     - sign-off ir check, whole run A in the run records
+     - sign-off ir check, whole recorded run of make signoff at commit 436ee99
 
 The throughput figure is one descriptor in every cycle of each cluster's
 drain phase. It exceeds 3,500 by 0.2 because the bench's clock period is

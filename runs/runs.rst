@@ -56,3 +56,22 @@ record of each run that decided something is named in the last column.
      - 0
      - 15949
      - First pass to GDS, First whole sign-off run
+   * - 4
+     - 436ee99
+     - make signoff from a clean checkout: GDS, parasitics, whole sign-off
+     - +107.0
+     - 0
+     - +4.0 (FF)
+     - 0
+     - 0
+     - 15790
+     - Whole recorded sign-off from a clean checkout
+
+Rows 1 to 3 give the flow's own timing read; row 4 gives sign-off's figures
+of the same layout as row 3. Its cell area is sign-off's cell_area_um2; the
+flow's design area less the macros gives 15949 um2, as in row 3. Which cells
+make the 159 um2 between the two counts was not looked into.
+
+runs/signoff.csv is generated: the whole sign-off run of ``make signoff``
+writes it (``signoff run signoff/pri.toml --record``), and the sign-off
+record check compares later runs with it. It was written by run 4.

@@ -1,0 +1,20 @@
+name,figure,value
+pri,bench_cycles,1873
+pri,bench_fault_to_request_cycles,5
+pri,bench_power_from_ns,89.6
+pri,bench_power_to_ns,2139.5
+pri,bench_replay_mdesc_per_s,3500.2
+pri,bench_response_to_replay_cycles,7
+pri,cell_area_um2,15789.7
+pri,core_area_um2,47033.9
+pri,die_area_um2,48952.4
+pri,excepted_endpoints,432
+pri,exceptions,7
+pri,hold_slack_ns,0.004015
+pri,max_delays_ns,11.1428
+pri,period_ns,1.1428
+pri,power_mw,72.1689
+pri,setup_slack_ns,0.106958
+pri,synth_cells,90903
+pri,timed_endpoints,101656
+pri,wire_length_um,763428
