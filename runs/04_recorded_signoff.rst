@@ -23,6 +23,14 @@ identical in content to those of the build at commit a414255, so the layout
 picture in the README and the figures of the first pass to GDS describe
 this layout too. The flow is repeatable from the committed files.
 
+The same command was repeated in a fresh clone of commit 87e02cc, which adds
+only this record and the README's figures to 436ee99, with the same
+sign-off version (1.6d) and settings. It ended SIGNOFF PASS with the same
+28 checks passed and the same six not applicable, the project's own checks
+passed with the same figures (insertion 274.4 ps, skew 44.3 ps, SLVT 3.5%),
+and the runs/signoff.csv it wrote was identical to the committed one. It
+took 69 min 31 s of wall time.
+
 2 Sign-off report
 =================
 
