@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 100000                 # ceiling: twice the planned 50,000 instances
+cells = 100000                 # ceiling over 90,903 synthesized cells at COALESCE_ENTRIES = 24
 
 [limits]
 ir_drop_pct = 3                # static drop per rail
@@ -80,3 +80,8 @@ max = 6
 [[goal]]
 figure = "bench_response_to_replay_cycles"
 max = 8
+
+# Outline fixed at RTL freeze: die 260.496 x 187.920 um, core 256.176 x 183.600 um
+[[goal]]
+figure = "die_area_um2"
+max = 48953
