@@ -5,6 +5,10 @@
 
 include flow/flow.mk
 -include model/model.mk
+-include flow/views.mk
+-include eco/kit.mk
+-include eco/eco.mk
+-include eco/checks.mk
 
 SIGNOFF_CONFIG  = signoff/pri.toml
 SIGNOFF_JOBS   ?= 8
