@@ -1,0 +1,112 @@
+# ---------------------------------------------------------------------------
+# common.tcl   Settings and procedures of the kit-update ECO
+# ---------------------------------------------------------------------------
+
+set frozen_dir  $::env(FROZEN_DIR)
+set kit_dir     $::env(KIT_DIR)
+set hold_buffer BUFx2_ASAP7_75t_R
+
+# ---------------------------------------------------------------------------
+# Updated kit
+# ---------------------------------------------------------------------------
+proc read_banned_cells {} {
+  set ::banned [dict create]
+  set channel [open $::kit_dir/banned_cells.txt]
+  foreach line [split [read $channel] \n] {
+    if {$line eq "" || [string match #* $line]} continue
+    dict set ::banned [lindex $line 0] 1
+  }
+  close $channel
+  if {![dict size $::banned]} { error "the banned list $::kit_dir/banned_cells.txt is empty" }
+  set_dont_use [dict keys $::banned]
+}
+
+# banned cell -> {kind cells pin_fields}
+proc read_replacements {} {
+  set ::replacements [dict create]
+  set channel [open $::kit_dir/replacements.tsv]
+  foreach line [split [read $channel] \n] {
+    if {$line eq "" || [string match #* $line]} continue
+    set fields [split $line \t]
+    set cells [lmap field [lrange $fields 2 end] { expr {[string first = $field] < 0 ? $field : [continue]} }]
+    set pins  [lmap field [lrange $fields 2 end] { expr {[string first = $field] >= 0 ? $field : [continue]} }]
+    dict set ::replacements [lindex $fields 0] [list [lindex $fields 1] $cells $pins]
+  }
+  close $channel
+  dict for {cell -} $::banned {
+    if {![dict exists $::replacements $cell]} { error "banned cell $cell has no replacement" }
+  }
+}
+
+# Placement RC of the updated kit, with the tree estimated on M5 as in the
+# frozen flow
+proc set_eco_wire_values {} {
+  source $::kit_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+}
+
+# ---------------------------------------------------------------------------
+# Delays
+# ---------------------------------------------------------------------------
+proc find_pin {inst pin} {
+  set found [get_pins -quiet $inst/$pin]
+  if {[llength $found] != 1} { error "no single pin $inst/$pin" }
+  return $found
+}
+
+# Rise and fall delay of one arc at FF
+proc arc_delays {inst from to} {
+  set command [list report_dcalc -from [find_pin $inst $from] -to [find_pin $inst $to] -corner fast -digits 3]
+  with_output_to_variable output $command
+  set values [lmap {match value} [regexp -all -inline {Delay = ([-0-9.]+)} $output] { set value }]
+  if {[llength $values] != 2} { error "arc $inst $from to $to: [llength $values] delays" }
+  return $values
+}
+
+# ---------------------------------------------------------------------------
+# Frozen placement
+# ---------------------------------------------------------------------------
+# Instance -> {master x y orient} from the frozen DEF
+proc read_frozen_placement {} {
+  set channel [open $::frozen_dir/5_3_fill.def]
+  set text [read $channel]
+  close $channel
+  set start [string first "\nCOMPONENTS" $text]
+  set end   [string first "\nEND COMPONENTS" $text]
+  set ::frozen [dict create]
+  foreach {- name master x y orient} [regexp -all -inline -line \
+      {^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED|FIRM|LOCKED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)} \
+      [string range $text $start $end]] {
+    dict set ::frozen [string map {\\ {}} $name] [list $master $x $y $orient]
+  }
+  if {[dict size $::frozen] < 1000} { error "frozen DEF: only [dict size $::frozen] placed components read" }
+}
+
+# An instance is unchanged if the frozen database has it with the same
+# master, place and orientation.
+proc unchanged {inst} {
+  set name [string map {\\ {}} [$inst getName]]
+  if {![dict exists $::frozen $name]} { return 0 }
+  lassign [dict get $::frozen $name] master x y orient
+  lassign [$inst getLocation] at_x at_y
+  set orient_map {N R0 S R180 W R90 E R270 FN MY FS MX FW MXR90 FE MYR90}
+  return [expr {$master eq [[$inst getMaster] getName] && $x == $at_x && $y == $at_y
+                && [dict get $orient_map $orient] eq [$inst getOrient]}]
+}
+
+# Legalization moves only the cells that are new, resized or rebuilt
+proc legalize_changed_cells {} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[unchanged $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  return [llength $held]
+}

@@ -1,0 +1,83 @@
+# ---------------------------------------------------------------------------
+# eco.mk   Kit-update ECO on the frozen database, level pri_eco
+# ---------------------------------------------------------------------------
+ECO_DIR        ?= build/pri_eco
+FROZEN_DIR     ?= $(BUILD_DIR)
+KIT_DIR        ?= build/kit
+ECO_STAMP_DIR   = $(ECO_DIR)/stamps
+ECO_LOG_DIR     = $(ECO_DIR)/logs
+ECO_COMMON      = $(FLOW_COMMON) eco/common.tcl $(SDC_FILES)
+ECO_KIT         = $(KIT_DIR)/banned_cells.txt $(KIT_DIR)/replacements.tsv $(KIT_DIR)/setRC.tcl
+ECO_RULES       = $(KIT_DIR)/rcx_patterns.rules
+export FROZEN_DIR KIT_DIR
+
+.PHONY: eco eco-swap eco-round1 eco-final eco-gds eco-census
+
+# ---------------------------------------------------------------------------
+# Replacement table
+# ---------------------------------------------------------------------------
+$(KIT_DIR)/replacements.tsv: $(KIT_DIR)/banned_cells.txt eco/replacements.py
+	python3 eco/replacements.py $(LIB_DIR) $(KIT_DIR)/banned_cells.txt $@
+
+# Banned instances of the frozen database by function, Vt and size, and
+# what their replacement costs. The hold buffers' chains are estimated from
+# their FF delays before and after a one-for-one swap to BUFx2.
+ECO_CENSUS_DIR = $(ECO_DIR)/census
+
+eco-census: $(KIT_DIR)/replacements.tsv $(FROZEN_DIR)/5_3_fill.odb eco/census.py eco/hold_delays.tcl
+	@mkdir -p $(ECO_CENSUS_DIR)
+	RESULTS_DIR=$(ECO_CENSUS_DIR) $(RUN_LAYOUT) eco/hold_delays.tcl > $(ECO_CENSUS_DIR)/hold_delays.log 2>&1 \
+	  || { tail -20 $(ECO_CENSUS_DIR)/hold_delays.log; exit 1; }
+	python3 eco/census.py $(FROZEN_DIR)/5_3_fill.def $(PLATFORM_DIR)/lef $(KIT_DIR)/banned_cells.txt $< \
+	  $(ECO_CENSUS_DIR)/hold_delays.txt $(ECO_CENSUS_DIR)/hold_delays_bufx2.txt | tee $(ECO_CENSUS_DIR)/census.txt
+
+# ---------------------------------------------------------------------------
+# Stages
+# ---------------------------------------------------------------------------
+# $(call eco_stage,NAME,SCRIPT,OUTPUT,INPUT FILES,ENVIRONMENT,RUNNER) runs one
+# stage in a session of its own. The stamp holds a hash of the inputs'
+# content, so a stage runs again only when what it reads has changed.
+define eco_stage
+$(ECO_STAMP_DIR)/$(1): $(4) $(2) $(ECO_COMMON) $(ECO_KIT) FORCE
+	@mkdir -p $(ECO_STAMP_DIR)
+	@{ sha256sum $(4) $(2) $(ECO_COMMON) $(ECO_KIT); echo '$(5) $(6) $(PLATFORM_DIR)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(ECO_DIR)/$(3): $(ECO_STAMP_DIR)/$(1)
+	@mkdir -p $(ECO_LOG_DIR)
+	RESULTS_DIR=$(ECO_DIR) $(5) $(6) $(2) > $(ECO_LOG_DIR)/$(1).log 2>&1 \
+	  || { tail -20 $(ECO_LOG_DIR)/$(1).log; exit 1; }
+endef
+
+# The detailed router runs on more threads than the other stages
+RUN_ROUTE = laypnr -threads $(ROUTE_CORES) -no_init -no_splash -exit
+ECO_FROZEN = $(FROZEN_DIR)/5_3_fill.odb $(FROZEN_DIR)/6_final_slow.spef $(FROZEN_DIR)/6_final_fast.spef
+
+$(eval $(call eco_stage,e1_swap,eco/1_swap.tcl,e1_swap.odb,$(ECO_FROZEN),,$(RUN_LAYOUT)))
+$(eval $(call eco_stage,e2_repair,eco/2_repair.tcl,e2_repair.odb,$(ECO_DIR)/e1_swap.odb,ECO_INPUT=e1_swap ECO_OUTPUT=e2_repair ECO_HOLD_MARGIN=15,$(RUN_LAYOUT)))
+$(eval $(call eco_stage,e3_route,eco/3_route.tcl,e3_route.odb,$(ECO_DIR)/e2_repair.odb,ECO_INPUT=e2_repair ECO_OUTPUT=e3_route,$(RUN_ROUTE)))
+$(eval $(call eco_stage,e4_fill,eco/4_fill.tcl,e4_fill.odb,$(ECO_DIR)/e3_route.odb,ECO_INPUT=e3_route ECO_OUTPUT=e4_fill,$(RUN_LAYOUT)))
+$(eval $(call eco_stage,e5_extract,eco/5_extract.tcl,e5_extract_slow.spef,$(ECO_DIR)/e4_fill.odb $(ECO_RULES),ECO_INPUT=e4_fill ECO_OUTPUT=e5_extract ECO_RULES=$(ECO_RULES),$(RUN_OPENROAD)))
+$(eval $(call eco_stage,e6_repair,eco/2_repair.tcl,e6_repair.odb,$(ECO_DIR)/e5_extract_slow.spef,ECO_INPUT=e4_fill ECO_OUTPUT=e6_repair ECO_SPEF=$(ECO_DIR)/e5_extract ECO_HOLD_MARGIN=5,$(RUN_LAYOUT)))
+$(eval $(call eco_stage,e7_route,eco/3_route.tcl,e7_route.odb,$(ECO_DIR)/e6_repair.odb,ECO_INPUT=e6_repair ECO_OUTPUT=e7_route,$(RUN_ROUTE)))
+$(eval $(call eco_stage,e8_fill,eco/4_fill.tcl,e8_fill.odb,$(ECO_DIR)/e7_route.odb,ECO_INPUT=e7_route ECO_OUTPUT=e8_fill,$(RUN_LAYOUT)))
+$(eval $(call eco_stage,e9_extract,eco/5_extract.tcl,e9_extract_slow.spef,$(ECO_DIR)/e8_fill.odb $(ECO_RULES),ECO_INPUT=e8_fill ECO_OUTPUT=e9_extract ECO_RULES=$(ECO_RULES),$(RUN_OPENROAD)))
+
+# ---------------------------------------------------------------------------
+# Final files
+# ---------------------------------------------------------------------------
+# The second round's database and parasitics under the names that
+# sign-off and the checks read, and the GDS streamed from its DEF
+$(ECO_DIR)/eco_final.def: $(ECO_DIR)/e9_extract_slow.spef
+	for suffix in odb def v; do cp $(ECO_DIR)/e8_fill.$$suffix $(ECO_DIR)/eco_final.$$suffix; done
+	for corner in slow fast; do cp $(ECO_DIR)/e9_extract_$$corner.spef $(ECO_DIR)/eco_final_$$corner.spef; done
+
+$(ECO_DIR)/eco_final.gds: $(ECO_DIR)/eco_final.def flow/6_1_gds.py
+	$(RUN_KLAYOUT) flow/6_1_gds.py $(ECO_DIR)/eco_final.def $@ > $(ECO_LOG_DIR)/eco_gds.log 2>&1 \
+	  || { tail -20 $(ECO_LOG_DIR)/eco_gds.log; exit 1; }
+
+eco-swap:   $(ECO_DIR)/e1_swap.odb
+eco-round1: $(ECO_DIR)/e5_extract_slow.spef
+eco-final:  $(ECO_DIR)/eco_final.def
+eco-gds:    $(ECO_DIR)/eco_final.gds
+eco:        eco-gds
