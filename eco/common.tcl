@@ -64,30 +64,33 @@ proc arc_delays {inst from to} {
 }
 
 # ---------------------------------------------------------------------------
-# Frozen placement
+# Reference placement
 # ---------------------------------------------------------------------------
-# Instance -> {master x y orient} from the frozen DEF
-proc read_frozen_placement {} {
-  set channel [open $::frozen_dir/5_3_fill.def]
+# Instance -> {master x y orient} from the DEF that a round starts from: the
+# frozen database in the first round, the refilled ECO layout in the next.
+proc read_reference_placement {} {
+  set file $::frozen_dir/5_3_fill.def
+  if {[info exists ::env(ECO_REFERENCE)]} { set file $::env(ECO_REFERENCE) }
+  set channel [open $file]
   set text [read $channel]
   close $channel
   set start [string first "\nCOMPONENTS" $text]
   set end   [string first "\nEND COMPONENTS" $text]
-  set ::frozen [dict create]
+  set ::reference [dict create]
   foreach {- name master x y orient} [regexp -all -inline -line \
       {^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED|FIRM|LOCKED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)} \
       [string range $text $start $end]] {
-    dict set ::frozen [string map {\\ {}} $name] [list $master $x $y $orient]
+    dict set ::reference [string map {\\ {}} $name] [list $master $x $y $orient]
   }
-  if {[dict size $::frozen] < 1000} { error "frozen DEF: only [dict size $::frozen] placed components read" }
+  if {[dict size $::reference] < 1000} { error "$file: only [dict size $::reference] placed components read" }
 }
 
-# An instance is unchanged if the frozen database has it with the same
-# master, place and orientation.
+# An instance is unchanged if the reference has it with the same master,
+# place and orientation.
 proc unchanged {inst} {
   set name [string map {\\ {}} [$inst getName]]
-  if {![dict exists $::frozen $name]} { return 0 }
-  lassign [dict get $::frozen $name] master x y orient
+  if {![dict exists $::reference $name]} { return 0 }
+  lassign [dict get $::reference $name] master x y orient
   lassign [$inst getLocation] at_x at_y
   set orient_map {N R0 S R180 W R90 E R270 FN MY FS MX FW MXR90 FE MYR90}
   return [expr {$master eq [[$inst getMaster] getName] && $x == $at_x && $y == $at_y

@@ -11,7 +11,7 @@ ECO_KIT         = $(KIT_DIR)/banned_cells.txt $(KIT_DIR)/replacements.tsv $(KIT_
 ECO_RULES       = $(KIT_DIR)/rcx_patterns.rules
 export FROZEN_DIR KIT_DIR
 
-.PHONY: eco eco-swap eco-round1 eco-final eco-gds eco-census
+.PHONY: eco eco-swap eco-round1 eco-final eco-gds eco-census eco-frozen-timing
 
 # ---------------------------------------------------------------------------
 # Replacement table
@@ -54,12 +54,12 @@ RUN_ROUTE = laypnr -threads $(ROUTE_CORES) -no_init -no_splash -exit
 ECO_FROZEN = $(FROZEN_DIR)/5_3_fill.odb $(FROZEN_DIR)/6_final_slow.spef $(FROZEN_DIR)/6_final_fast.spef
 
 $(eval $(call eco_stage,e1_swap,eco/1_swap.tcl,e1_swap.odb,$(ECO_FROZEN),,$(RUN_LAYOUT)))
-$(eval $(call eco_stage,e2_repair,eco/2_repair.tcl,e2_repair.odb,$(ECO_DIR)/e1_swap.odb,ECO_INPUT=e1_swap ECO_OUTPUT=e2_repair ECO_HOLD_MARGIN=15,$(RUN_LAYOUT)))
+$(eval $(call eco_stage,e2_repair,eco/2_repair.tcl,e2_repair.odb,$(ECO_DIR)/e1_swap.odb,ECO_INPUT=e1_swap ECO_OUTPUT=e2_repair ECO_HOLD_MARGIN=15 ECO_REPAIR_SETUP=0,$(RUN_LAYOUT)))
 $(eval $(call eco_stage,e3_route,eco/3_route.tcl,e3_route.odb,$(ECO_DIR)/e2_repair.odb,ECO_INPUT=e2_repair ECO_OUTPUT=e3_route,$(RUN_ROUTE)))
 $(eval $(call eco_stage,e4_fill,eco/4_fill.tcl,e4_fill.odb,$(ECO_DIR)/e3_route.odb,ECO_INPUT=e3_route ECO_OUTPUT=e4_fill,$(RUN_LAYOUT)))
 $(eval $(call eco_stage,e5_extract,eco/5_extract.tcl,e5_extract_slow.spef,$(ECO_DIR)/e4_fill.odb $(ECO_RULES),ECO_INPUT=e4_fill ECO_OUTPUT=e5_extract ECO_RULES=$(ECO_RULES),$(RUN_OPENROAD)))
-$(eval $(call eco_stage,e6_repair,eco/2_repair.tcl,e6_repair.odb,$(ECO_DIR)/e5_extract_slow.spef,ECO_INPUT=e4_fill ECO_OUTPUT=e6_repair ECO_SPEF=$(ECO_DIR)/e5_extract ECO_HOLD_MARGIN=5,$(RUN_LAYOUT)))
-$(eval $(call eco_stage,e7_route,eco/3_route.tcl,e7_route.odb,$(ECO_DIR)/e6_repair.odb,ECO_INPUT=e6_repair ECO_OUTPUT=e7_route,$(RUN_ROUTE)))
+$(eval $(call eco_stage,e6_repair,eco/2_repair.tcl,e6_repair.odb,$(ECO_DIR)/e5_extract_slow.spef,ECO_INPUT=e4_fill ECO_OUTPUT=e6_repair ECO_SPEF=$(ECO_DIR)/e5_extract ECO_HOLD_MARGIN=10 ECO_REPAIR_SETUP=1 ECO_REFERENCE=$(ECO_DIR)/e4_fill.def,$(RUN_LAYOUT)))
+$(eval $(call eco_stage,e7_route,eco/3_route.tcl,e7_route.odb,$(ECO_DIR)/e6_repair.odb,ECO_INPUT=e6_repair ECO_OUTPUT=e7_route ECO_REFERENCE=$(ECO_DIR)/e4_fill.def,$(RUN_ROUTE)))
 $(eval $(call eco_stage,e8_fill,eco/4_fill.tcl,e8_fill.odb,$(ECO_DIR)/e7_route.odb,ECO_INPUT=e7_route ECO_OUTPUT=e8_fill,$(RUN_LAYOUT)))
 $(eval $(call eco_stage,e9_extract,eco/5_extract.tcl,e9_extract_slow.spef,$(ECO_DIR)/e8_fill.odb $(ECO_RULES),ECO_INPUT=e8_fill ECO_OUTPUT=e9_extract ECO_RULES=$(ECO_RULES),$(RUN_OPENROAD)))
 
@@ -81,3 +81,21 @@ eco-round1: $(ECO_DIR)/e5_extract_slow.spef
 eco-final:  $(ECO_DIR)/eco_final.def
 eco-gds:    $(ECO_DIR)/eco_final.gds
 eco:        eco-gds
+
+# ---------------------------------------------------------------------------
+# Timing of the frozen layout at each RC set
+# ---------------------------------------------------------------------------
+# The frozen DEF extracted and timed as the ECO's stages are, with the
+# kit's rules (installed) and the kit update's (updated), for the FF hold
+# histogram before the ECO and what the update costs before it.
+ECO_KIT_RULES_installed = $(PLATFORM_DIR)/rcx_patterns.rules
+ECO_KIT_RULES_updated   = $(ECO_RULES)
+
+$(ECO_DIR)/frozen_%/frozen_timing.txt: $(FROZEN_DIR)/5_3_fill.odb eco/5_extract.tcl $(ECO_RULES)
+	@mkdir -p $(dir $@)/reports
+	ln -sf $(realpath $(FROZEN_DIR))/5_3_fill.def $(dir $@)/frozen.def
+	RESULTS_DIR=$(dir $@) ECO_INPUT=frozen ECO_OUTPUT=frozen ECO_RULES=$(ECO_KIT_RULES_$*) \
+	  $(RUN_OPENROAD) eco/5_extract.tcl > $(dir $@)/extract.log 2>&1 || { tail -20 $(dir $@)/extract.log; exit 1; }
+	cp $(dir $@)/reports/frozen_timing.txt $@
+
+eco-frozen-timing: $(ECO_DIR)/frozen_installed/frozen_timing.txt $(ECO_DIR)/frozen_updated/frozen_timing.txt

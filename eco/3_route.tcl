@@ -1,0 +1,89 @@
+# ---------------------------------------------------------------------------
+# 3_route.tcl   Reroute of the nets that the ECO touched
+# ---------------------------------------------------------------------------
+source flow/common.tcl
+source eco/common.tcl
+
+set input  $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+
+read_db $results_dir/$input.odb
+read_corner_views
+read_banned_cells
+set_eco_wire_values
+set ::clock_tree_built 1
+read_constraints $func_sdc
+read_reference_placement
+
+# ---------------------------------------------------------------------------
+# Touched nets
+# ---------------------------------------------------------------------------
+# Every net on a cell that is new, resized, rebuilt or moved loses its
+# wires, since its pins have changed or moved. Nets on unchanged cells
+# alone keep theirs.
+set block [ord::get_db_block]
+set touched [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [unchanged $inst]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set touched $net 1
+  }
+}
+set destroyed 0
+foreach net [dict keys $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr unrouted }
+}
+puts "touched nets [dict size $touched], wires destroyed $destroyed, nets to route $unrouted"
+
+# ---------------------------------------------------------------------------
+# Global route
+# ---------------------------------------------------------------------------
+# The frozen flow's layers and capacity adjustments
+set_routing_layers -signal M2-M7 -clock M2-M7
+set_global_routing_layer_adjustment M2    0.45
+set_global_routing_layer_adjustment M3    0.30
+set_global_routing_layer_adjustment M4-M7 0.15
+
+set congestion_report $reports_dir/${output}_congestion.rpt
+file delete -force $congestion_report
+global_route -congestion_report_file $congestion_report -verbose
+
+repair_antennas -jumper_only
+check_antennas -report_file $reports_dir/${output}_antennas_global.txt
+
+set overflow 0
+if {[file exists $congestion_report]} {
+  set channel [open $congestion_report]
+  set overflow [regexp -all {violation type} [read $channel]]
+  close $channel
+}
+
+# ---------------------------------------------------------------------------
+# Detailed route
+# ---------------------------------------------------------------------------
+set drc_report $reports_dir/${output}_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
+
+set channel [open $drc_report]
+set violations [regexp -all {violation type} [read $channel]]
+close $channel
+
+write_report ${output}.txt {
+  puts "touched nets       [dict size $touched]"
+  puts "wires destroyed    $destroyed"
+  puts "overflowing edges  $overflow"
+  puts "router violations  $violations"
+}
+
+save_stage $output
