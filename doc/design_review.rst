@@ -7,17 +7,21 @@
 Waddington-PRI Design Review
 ============================
 
+1 Plan and specification
+========================
+
 The plan was reviewed before design work, from the requirements and the plan
 alone. Findings OP-1 to OP-5 concern ordinary operation, LIM-1 to LIM-5 limits,
 errors and mode changes, and BUD-1 to BUD-3 the budgets. A second review of
 the plan gave cases R2-1 to R2-6. The specification written from the fixed
 plan was then reviewed in the same way and gave cases S-1 to S-7, which led
 to the present revision of the design. The protocol models gave cases M-1 to
-M-3 (Waddington-PRI Specification, section 13), and a simulation of hclk
-resets gave case V-1. Each finding below held for the document or design
-examined and is fixed in the Waddington-PRI Specification and the
-Waddington-PRI Interface. Severity is high where the design would fail a
-requirement or sign-off, and medium where it would lose rate or margin.
+M-3 (Waddington-PRI Specification, section 13), a simulation of hclk resets
+gave case V-1, and a control mutant that the bench did not catch gave case
+V-2. Each finding below held for the document or design examined and is
+fixed in the Waddington-PRI Specification and the Waddington-PRI Interface.
+Severity is high where the design would fail a requirement or sign-off, and
+medium where it would lose rate or margin or return a wrong register value.
 
 The table below gives each finding with the test or run that covers it. Bench
 runs are named by their test, and the message model and pipeline model run
@@ -302,3 +306,117 @@ under make model. A case that no bench run reaches is said so in its row.
        queued. The same sweep gave no stale capture.
      - test=hclk_reset, test=registers. The 480-reset sweep is not one of
        the bench runs.
+   * - V-2
+     - The clk side takes an indirect read's request again while its
+       acknowledge is high (control mutant 100, a stuck read acknowledge
+       term in the register file). The table is read again every five
+       cycles until the request falls, and the held read data changes
+       while the hclk side may be taking it. The entry returned is a later
+       one, which the window of the Waddington-PRI Interface, section 7,
+       still allows, or in silicon a word taken while it changes.
+     - medium
+     - None in the design, which takes a request only while its
+       acknowledge is low. The specification now states one table read for
+       each indirect read, made within 9.7 ns of the end of the PRG_INDEX
+       write (Waddington-PRI Specification, section 4.4).
+     - test=registers (seven indirect reads raced by the response of their
+       own group), which catches mutant 100. The number of table reads is
+       not seen at the ports, and the bench does not look inside the
+       design.
+
+2 Kit-update ECO plan
+=====================
+
+The plan of the kit-update ECO was reviewed once, before its scripts were
+written, from the requirements, the plan, the locked limits and the
+sign-off command's documentation, with the same aim of finding failing
+cases. Cases ECO-1 to ECO-6 below are fixed in the plan and in the
+Waddington-PRI Specification, section 11. Severity follows section 1, and
+low marks a case that a later step of the flow would catch. Checks of the
+``pri_eco`` level are named as in its sign-off configuration, and the
+project's own checks by their make target.
+
+The table below gives each case with the test or run that covers it. A
+covering run marked planned has not been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 7 33 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ECO-1
+     - A banned cell with no permitted size (AOI31xp33, NAND4xp25,
+       OAI211xp5, HAxp5) is rebuilt as an AO or OA cell of size x1 or more
+       and an inverter. The frozen check on logic accepts only resized
+       cells, buffers, inverter pairs, cloned gates and swapped pins, so a
+       single rebuilt instance fails it.
+     - high
+     - The frozen table of ``pri_eco`` holds the ports, pins, pin order and
+       outline only. The function, which the kit update leaves as it is,
+       is proved by equivalence with the frozen synthesized netlist.
+     - ``pri_eco`` sign-off, frozen and equiv checks (planned)
+   * - ECO-2
+     - Timing was to be repaired after routing, and parasitics extracted
+       before the database was written. The repair cells would then stay
+       unlegalized, with unrouted nets and no supply connection, and an
+       extraction in the ECO session misses the router's patches, so the
+       placement, routing and grid checks fail.
+     - high
+     - The order is fixed: replace, repair, legalize with the unchanged
+       cells locked, connect supplies, reroute the touched nets, refill,
+       connect supplies again, write the database and DEF, and only then
+       extract in a separate session. The round repeats on what remains.
+     - ``pri_eco`` sign-off, placement, routing, grid and parasitics
+       checks (planned)
+   * - ECO-3
+     - The 33 SLVT sequential cells on the banned list are all x1 or
+       larger, so a self-check that allows no banned cell of x1 or more
+       rejects a correct list, and a check relaxed to pass lets SLVT flops
+       through. A clock gate has a statetable and the clock-gating
+       attribute, not a flip-flop or latch group, so a parser that looks
+       for those groups misses all ten SLVT clock gates.
+     - medium
+     - An SLVT cell is banned as sequential when it has a flip-flop, bank,
+       latch or statetable group or the clock-gating attribute, and the
+       self-check compares the list exactly. A database with one SLVT
+       clock gate must fail the zero-banned check.
+     - Kit derivation self-check on a list without the SLVT clock gates
+       (make kit-bad), and the zero-banned check on the frozen database
+       (make eco-banned-bad), both of which must fail (planned)
+   * - ECO-4
+     - Besides the per-layer values, the flow's RC settings give one
+       signal wire and one clock wire value. Scaling only the per-layer
+       values leaves placement estimates at the old capacitance, and a
+       self-check of per-layer ratios still passes.
+     - medium
+     - Every M1 to M7 capacitance in the RC settings is multiplied by 1.12,
+       the wire values included, and the self-check compares every field
+       with the installed file.
+     - Kit derivation self-check on an unscaled copy (make kit-bad), which
+       must fail (planned)
+   * - ECO-5
+     - Counted over the routed and filled database, the fill cells raise
+       the 5% base to 7,800 instances or more, and the refill's new fill
+       counts as added. A hold buffer (HB1 to HB4) swapped for one BUFx2
+       loses 13 to 47 ps of fast-corner hold against a +4.0 ps margin, and
+       repairing that takes up to 2% of the budget.
+     - medium
+     - Both counts take standard cells with logic only, and the extra cells
+       of a rebuilt network count as added in the figure that is judged. A
+       hold buffer becomes permitted buffers with at least its fast-corner
+       delay at its load.
+     - ECO change count on its bad input (make eco-changes-bad), which
+       must fail, and the FF hold histogram before and after the ECO in
+       the ECO's run record (planned)
+   * - ECO-6
+     - Banning FILLERxp5 with the other cells below x1 leaves one-site
+       gaps that the refill cannot close.
+     - low
+     - Fill cells, taps and decaps have no drive strength and no Liberty
+       entry, so they are not banned.
+     - Statement in the Waddington-PRI Specification, section 11, and
+       ``pri_eco`` sign-off drc check (planned)

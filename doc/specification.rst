@@ -19,10 +19,10 @@ arrives, the descriptors of the group are returned in their original order on
 the four replay ports, flagged as error completions when the response reports
 a failure.
 
-The block is one flat level named ``pri`` in ASAP7, with about 50,000
-instances and nine SRAM macros. It runs at 875 MHz on ``clk``, with an
-AHB-Lite register file on ``hclk``. It is closed flat and then revised by an
-ECO for the kit update. Ports, words, registers and their rules are given in
+The block is one flat level named ``pri`` in ASAP7, with about 91,000
+synthesized cells and nine SRAM macros. It runs at 875 MHz on ``clk``, with
+an AHB-Lite register file on ``hclk``. It is closed flat and then revised by
+an ECO for the kit update. Ports, words, registers and their rules are given in
 the Waddington-PRI Interface.
 
 1.1 Units
@@ -68,10 +68,16 @@ and synchronizers are used only through the wrappers ``pri_sram_256x128``,
      - 1
      - AHB-Lite slave, register file, clock-domain crossings, reset synchronizer
 
-The number of coalescing entries is the parameter ``COALESCE_ENTRIES``. It is
-planned at 32 and is set between 24 and 40 after the first synthesis, so that
-the block comes nearest to 50,000 instances. Coalescing capacity follows this
-figure. Throughput does not.
+The number of coalescing entries is the parameter ``COALESCE_ENTRIES``. The
+plan set it at 32, to be moved between 24 and 40 after the first synthesis
+so that the block comes nearest to 50,000 instances. Trial synthesis gave
+90,912 cells at 24 entries and 102,309 at 40, about 720 cells an entry (run
+record Trial synthesis, sizing and placement). No allowed value comes near
+50,000, because the stream contexts, coalescing entries and queues hold
+about 24,000 registers (24,362 at 24 entries). ``COALESCE_ENTRIES`` is
+therefore 24, and the planned size is corrected to about 91,000 synthesized
+cells. Nothing is added or removed to move the count. Coalescing capacity
+follows ``COALESCE_ENTRIES``. Throughput does not.
 
 2 Fault path
 ============
@@ -562,6 +568,18 @@ never returns to the open state after its response. The table is not cleared
 by a reset. An entry that has not been written since power-up holds undefined
 data.
 
+An indirect read makes exactly one read of the table, and PRG_DATA0 and
+PRG_DATA1 return the entry as that read found it. The register file raises
+its request one hclk cycle after the edge that ends the data phase of the
+PRG_INDEX write. The first clk edge after that takes the request into the
+two-stage synchronizer, and the table samples the address four clk edges
+later. The read is therefore made at most 4.0 + 5 x 1.1428 = 9.7 ns after
+the edge that ends the data phase. This holds when neither domain has been
+reset in the last eight hclk cycles, the previous indirect read set
+PRG_STAT[0] at least four hclk cycles before, and the table port has no
+write in those cycles. A table write made later, such as the response write
+of the group being read, is not seen in the entry returned.
+
 4.5 PRG indices
 ---------------
 
@@ -692,8 +710,11 @@ error flag, so no AHB access waits on clk.
 --------
 
 The outline is a rectangle of aspect 1.4 to 1 with its long side north, at
-52% starting utilization counting the macros. It is fixed at RTL freeze from
-the measured area. The estimate below is a plan value.
+52% starting utilization counting the macros. It was fixed at RTL freeze
+(commit fd638f5) from the areas measured there and stays fixed, for the ECO
+as well. The standard-cell area is the one that the
+floorplan stage measures on the synthesized netlist. The table below gives
+the areas.
 
 .. list-table::
    :header-rows: 1
@@ -702,56 +723,130 @@ the measured area. The estimate below is a plan value.
    * - Item
      - Area (um2)
      - Note
-   * - Standard cells, plan estimate
-     - 8,500
-     - estimate
-   * - Run pages in the stream contexts, 4,608 SDFHx1 at 0.3645 um2
-     - 1,680
-     - estimate
+   * - Standard cells, synthesized netlist at commit fd638f5
+     - 12,458.7
+     - measured
    * - Replay SRAMs, 8 x 16.72 x 84 um
-     - 11,236
+     - 11,235.8
      -
    * - PRG table, 16.72 x 42 um
-     - 702
+     - 702.2
      -
    * - Total
-     - 22,118
-     - estimate
+     - 24,396.8
+     -
    * - Core at 52%
-     - 42,535
-     - estimate
+     - 46,916.9
+     -
+   * - Core as fixed, 256.176 x 183.600 um
+     - 47,033.9
+     - 51.9%
 
-A core of 42,535 um2 at 1.4 to 1 is about 244 um wide and 174 um high. The
-plan's figure before the run pages were added was 235 by 168 um.
+A core of 46,916.9 um2 at 1.4 to 1 is 256.29 um wide and 183.06 um high. Both
+sides are rounded to whole groups of eight sites (8 x 0.054 = 0.432 um) and
+eight rows (8 x 0.27 = 2.16 um), which also puts them on the M4 and M5 track
+grids. That gives 593 x 0.432 = 256.176 um and 85 x 2.16 = 183.600 um, at
+51.9% utilization and an aspect of 1.395. A margin of 2.16 um on each side
+makes the die 260.496 by 187.920 um (48,952.4 um2). The core spans x = 2.160
+to 258.336 um and y = 2.160 to 185.760 um, and every position below is given
+in die coordinates. The plan's estimate of 8,500 um2 of standard cells came
+before the register count of section 1.1 was known.
 
 6.2 Macro band
 --------------
 
-The eight replay SRAMs stand upright in a band under the north edge, two
-under each cluster's quarter. A strip of about 6 um between the band and the
-north edge holds the port registers and their buffers. The two macros of a
-cluster face each other across a channel of 20 um, which holds their write
-data and read registers, the replay merge and the rest of the intake FIFO and
-output queue.
+The eight replay SRAMs (16.72 by 84 um) stand upright in a band under the
+north edge, from y = 96.12 to 180.12 um, two under each cluster's quarter.
+The band was set 6 um under the core's north edge and then moved up by
+0.36 um, so that the macros' M4 pins fall on M4 tracks. The 5.64 um strip
+that remains above the band holds the port registers and their buffers. The
+two macros of a cluster face each other across a channel of 20 um, which
+holds their write data and read registers, the replay merge and the rest of
+the intake FIFO and output queue.
 
-A pair is 2 x 16.72 + 20 = 53.44 um wide, and the four pairs take 213.76 um,
-about 214 um. With each pair centered under its quarter of a 244 um core,
-about 7.6 um lie between pairs and 3.8 um at each end. In the plan's 235 um
-core these figures were about 5 and 2.6 um. Every macro has a halo of at least
-2 um, and a channel holds no cells other than its own registers.
+A pair is 2 x 16.72 + 20 = 53.44 um wide, and the four pairs take 213.76 um.
+Each pair is centered under its quarter of the core, 256.176 / 4 = 64.044
+um, so 64.044 - 53.44 = 10.604 um lie between pairs and about 5.30 um at
+each end. Placing the macros on the site grid leaves 5.292 um at the west
+end and 5.312 um at the east end. Every macro has a halo of 2 um. That
+leaves 6.604 um between the halos of two pairs and about 3.3 um at the ends,
+which is too narrow for logic, so these gaps are blocked to cells. The
+channels are not blocked, because they hold the pairs' own registers.
 
 The left macro of a pair is placed R180 and the right one MX. Their pins then
 face the channel, and their clock, address and control pins lie at the south
 end, nearest the clock tree and the cluster logic. Read data leaves from the
 north half of each macro, next to the replay port.
 
+The PRG table macro (16.72 by 42 um) stands near the east edge, placed MX so
+that its pins face west toward the tracker and request units and its clock
+and control pins lie at its south end. Its east side is 8.01 um inside the
+core, which keeps a 6 um port strip outside its halo for the message port
+registers, and it is centered in height between the core's south edge and
+the halo under the band, then moved to the row and track grid. The table
+below gives the placement of every macro (lower left corner of the placed
+outline) in the routed database of make signoff at commit 436ee99.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 14 16 16
+
+   * - Macro
+     - Cluster
+     - Orientation
+     - x (um)
+     - y (um)
+   * - Replay queue 0
+     - 0
+     - R180
+     - 7.452
+     - 96.120
+   * - Replay queue 1
+     - 0
+     - MX
+     - 44.172
+     - 96.120
+   * - Replay queue 2
+     - 1
+     - R180
+     - 71.496
+     - 96.120
+   * - Replay queue 3
+     - 1
+     - MX
+     - 108.216
+     - 96.120
+   * - Replay queue 4
+     - 2
+     - R180
+     - 135.540
+     - 96.120
+   * - Replay queue 5
+     - 2
+     - MX
+     - 172.260
+     - 96.120
+   * - Replay queue 6
+     - 3
+     - R180
+     - 199.584
+     - 96.120
+   * - Replay queue 7
+     - 3
+     - MX
+     - 236.304
+     - 96.120
+   * - PRG table
+     -
+     - MX
+     - 233.604
+     - 27.000
+
 Under the band each cluster's stream table and sequencer sit under their own
 pair. The coalescing entries form a compact block in the center, so that the
 four key broadcasts have equal length, with the F1 key registers beside it.
-The PRG table macro stands near the east edge inside the port strip, placed MX
-so that its pins face west toward the tracker and request units and its
-clock and control pins lie at its south end. The register file and its
-crossings sit in the southwest quarter, next to hclk and the AHB-Lite pins.
+The register file and its crossings sit in the southwest quarter, next to
+hclk and the AHB-Lite pins.
 
 6.3 Pins
 --------
@@ -787,47 +882,93 @@ block M1 to M4.
 ============
 
 clk and hclk enter at the southwest corner, where the endpoint's clock spine
-ends. The clk tree is a buffered trunk with a non-default rule, east on M6 and
-north on M7 (M7 is vertical in ASAP7), from the corner to the middle of the
-core about 4 um under the SRAM band, and a built tree below it. That point is
-about (122, 80) um in the 244 by 174 um outline and (117, 74) um in the plan's
-outline.
-
-Insertion delay from the clk pin to any register or macro clock pin must be
-at most 350 ps and skew at most 80 ps, at the slow corner with extracted
-parasitics. The table below gives the budget, which is a plan value.
+ends. The clk tree is a buffered trunk with a non-default rule (0.16 um wide
+on M6 and M7, twice the spacing) and a built tree below it. The trunk runs
+east along the first row on M6 and north on M7 (M7 is vertical in ASAP7) to a
+point 20 um under the middle of the SRAM band, where the last trunk buffer
+drives the root of the built tree. That point is x = (2.160 + 258.336) / 2 =
+130.248 um and y = 96.12 - 20 = 76.12 um, placed on the row grid at 76.14 um.
+Three BUFx16f SLVT buffers stand at most 140 um apart, at the port corner, at
+the turn and at the end. The table below gives their places in the routed
+database of make signoff at commit 436ee99.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 20 30
+   :widths: 40 30 15 15
+
+   * - Buffer
+     - Place
+     - x (um)
+     - y (um)
+   * - clk_trunk_buffer_0
+     - port corner, drives the M6 leg
+     - 2.268
+     - 2.160
+   * - clk_trunk_buffer_1
+     - turn, drives the M7 leg
+     - 130.248
+     - 2.160
+   * - clk_trunk_buffer_2
+     - trunk end, drives the tree
+     - 130.248
+     - 76.140
+
+The M6 leg is therefore 128.0 um long and the M7 leg 73.98 um.
+
+Insertion delay from the clk pin to any register or macro clock pin must be
+at most 350 ps and skew at most 80 ps, at the slow corner with extracted
+parasitics. The table below gives the plan's budget and the figures of the
+clock insertion and skew script (make clock-report) in make signoff at
+commit 436ee99.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
 
    * - Part
-     - Delay (ps)
+     - Budget (ps)
+     - Measured (ps)
      - Note
-   * - Trunk, corner to the tree root
+   * - Trunk, clk pin to the output of the trunk end
      - 100
-     - estimate
-   * - Tree, root to every sink
+     - 96.2
+     -
+   * - Tree, trunk end to the latest sink
      - 220
-     - estimate
+     - 178.2
+     -
    * - Kept for the ECO's 12% higher wire capacitance
      - 30
-     -
-   * - Insertion delay limit
+     - 75.6
+     - left to the limit
+   * - Insertion delay
      - 350
-     -
-   * - Skew limit
+     - 274.4
+     - limit
+   * - Skew
      - 80
-     -
+     - 44.3
+     - limit
 
-The SRAM clock pins lie at the south edge of the band, 20 to 105 um from the
-trunk's end, so the tree must pad the near ones against flops up to 200 um
-away. The trunk delay also lands on the SRAM read paths, which carry 218 ps
-of access plus wire into their read registers. With the read register one
-cycle after the read, that path has about 700 ps of slack (estimate), and each
-SRAM input needs about one hold cell at the fast corner. The insertion delay
-and skew are measured over every clk sink, the SRAM clock pins included, by
-the clock insertion and skew script on the frozen and the ECO databases.
+The replay SRAM clock pins lie at the south end of their macros on the
+channel side, at y = 96.54 um, 20.4 um above the trunk's end and 22.0 to
+106.1 um east or west of it. The PRG table's clock pin is at (233.62, 27.32)
+um. Measured along the routing directions, the replay SRAM clock pins are 42
+to 127 um from the trunk's end and the PRG table's is 152 um, while the
+farthest clk registers, at the northwest corner, are 233 um away. Each SRAM
+clock pin therefore has a leaf buffer of its own, 3 um outside the macro
+beside the pin, fed by the net that feeds the nearest register leaf, so that
+the macros are balanced with the registers around them. The SRAM clock pins
+are reached at 232.3 to 274.4 ps, and the latest clk sink is the clock pin of
+replay queue 7.
+
+The trunk delay also lands on the SRAM read paths, which carry 218 ps of
+access plus wire into their read registers. With the read register one cycle
+after the read, the plan estimated about 700 ps of slack on that path and
+about one hold cell on each SRAM input at the fast corner. The insertion
+delay and skew are measured over every clk sink, the SRAM clock pins
+included, by the clock insertion and skew script on the frozen and the ECO
+databases.
 
 8 Power
 =======
@@ -867,9 +1008,9 @@ the M9 pins.
 
 The per-cycle budget at the slow corner is the 1142.8 ps period less 35 ps of
 setup uncertainty, or 1107.8 ps. With the 5% late derate this leaves about
-1,055 ps of path delay before derating. Placed timing with scan flops, clock gates
-and derates must come within 5% of the period (57 ps) at the first
-milestone.
+1,055 ps of path delay before derating. At the first detailed placement,
+with scan flops, clock gates, derates and ideal clocks, setup slack must be
+no worse than -57 ps (5% of the period).
 
 Port budgets are input and output delays counted from the mean clock arrival
 at the registers. Every input and output that switches has a register next to
@@ -968,36 +1109,64 @@ register file.
 =================
 
 The kit update arrives after the first full sign-off run and is taken by an
-ECO script on the frozen database. The frozen design's RTL and scripts stay
-as they are, so that make rebuilds that database. The update makes two
-changes, both derived by script from the installed kit at build time:
+ECO script on the frozen routed and filled database, as a second level named
+``pri_eco``. The frozen design's RTL, constraints and scripts stay as they
+are, so that make rebuilds that database. The update makes two changes:
 
 #. It bans every cell whose drive strength is below x1, in all three Vts, and
-   every SLVT sequential cell (flops, latches and clock gates).
+   every SLVT sequential cell.
 #. It raises the unit-length wire capacitance of M1 to M7 by 12%, with
    resistance unchanged, in both the placement RC values and the extraction
    rules.
 
-The banned list is made from the cell names of the kit's libraries. Sizes
-below x1 carry the suffixes xp2 to xp75. Several functions exist only below
-x1 (for example AOI31xp33, MAJIxp5 and the hold buffers HB1xp67 to HB4xp67),
-so their instances are rebuilt from permitted cells of the same function, and
-hold is repaired with ordinary buffers. An SLVT sequential cell is replaced by
-the same cell in LVT.
+The updated kit is derived by a script at build time, from the installed
+kit into the build folder, and nothing of the kit is committed. The banned
+list is read from the contents of the R, L and SLVT Liberty files. Sizes
+below x1 carry the suffixes xp2 to xp75. An SLVT cell counts as sequential
+when it has a flip-flop, flip-flop bank, latch or statetable group, or the
+clock-gating attribute, so the clock gates, whose function is a statetable,
+are banned with the flops and latches. Every M1 to M7 capacitance of the
+flow's RC settings is multiplied by 1.12, the per-layer values and the
+signal and clock wire values alike, and so is every M1 to M7 capacitance of
+the extraction rules, ground and coupling. The script then checks its own
+output against the installed files field by field, and the banned list
+exactly. Fill cells, taps and decaps have no drive strength and no Liberty
+entry, so none of them is banned, and FILLERxp5 stays available to close
+one-site gaps at refill.
 
-The ECO proceeds in order:
+Several functions exist only below x1 (for example AOI31xp33, MAJIxp5 and
+the hold buffers HB1xp67 to HB4xp67). Such an instance is rebuilt as the
+smallest network of permitted cells with the same function, usually the
+non-inverting AO or OA cell and an inverter, and an inverter pair that this
+creates is removed. A hold buffer is replaced by permitted buffers whose
+fast-corner delay at its load is at least its own. Any other banned cell
+becomes the smallest permitted size of the same function and Vt, and an
+SLVT sequential cell becomes the same cell in LVT.
 
-#. Remove the fill cells.
-#. Swap each banned instance for its permitted replacement.
-#. Legalize the placement and route the touched nets incrementally.
-#. Extract with the updated rules and repair setup and hold by resizing and
-   buffering.
-#. Refill with permitted fill cells only.
+The ECO proceeds in the order below:
 
-Beyond the banned-cell swaps and their legalization, fewer than 5% of the
-instances are added or resized. The outline, macros and pins do not change,
-and the ECO database holds no banned instance. The ECO has its own sign-off
-configuration with the same limits and a table of the frozen design's figures.
+#. Read the frozen database and remove the fill cells.
+#. Replace every banned instance.
+#. Repair setup and hold at the updated placement RC, with permitted cells
+   only.
+#. Legalize with the unchanged cells locked, and connect the supplies.
+#. Remove the wires of every net whose pins changed or moved, and route
+   those nets again, global and then detailed.
+#. Refill, connect the supplies again, and write the database and DEF.
+#. Extract with the updated rules in a separate session and time the
+   result. Steps 3 to 7 are repeated on whatever remains.
+#. Write GDS, netlist and parasitics.
+
+Beyond the replacement of banned instances and the moves of their
+legalization, fewer than 5% of the frozen database's logic instances are added
+or resized. The changed instances and their base are both counted over
+standard cells with logic only (fill, taps, decaps and macros excluded), and
+the extra cells of a rebuilt network count as added. The outline, macros and
+pins do not change, and the ECO database holds no banned instance. The ECO has
+its own sign-off configuration with the same limits. Its frozen table keeps
+the ports, pins, pin order and outline. It does not keep the logic, because a
+rebuilt network is neither a resize nor a buffer, so equivalence with the
+frozen synthesized netlist proves the function instead.
 
 12 Verification
 ===============
@@ -1057,8 +1226,10 @@ their test. The table below gives what each run covers.
        core keeps running.
    * - test=registers
      - Reset values, unmapped offsets, enable and disable, indirect reads
-       of open, successful and failed groups, the open-group and
-       unexpected-response counts, and the state a clk reset leaves.
+       of open, successful and failed groups, indirect reads raced by the
+       response of their own group at seven phases of hclk (section 4.4),
+       the open-group and unexpected-response counts, and the state a clk
+       reset leaves.
    * - test=random, seeds 1 and 2
      - Random traffic within the engine port rules, with failures, repeated
        and unexpected responses, replays that fault again and backpressure.
@@ -1108,7 +1279,10 @@ make scan-shift.
      - pass
      - make scan-shift, on the placed netlist
 
-Three control mutants survive, and each needs a better test.
+Three control mutants survived that run (90, 100 and 101). Mutant 100 takes
+an indirect read's request again while its acknowledge is high, and the
+raced indirect reads of test=registers, added after that run, catch it
+(section 4.4). Mutants 90 and 101 still need better tests.
 
 13 Protocol model findings
 ==========================

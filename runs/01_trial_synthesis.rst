@@ -62,12 +62,13 @@ The flow was run to detailed placement at 24 entries (``make place``, commit
    worst slack min -2.0
 
 Placed setup slack at SS in func is +62.6 ps with ideal clocks, against the
-milestone of -57 ps (5% of the period). The worst endpoints are the request
-queue's payload and the resolve queue's tag registers, fed from the F3
-resolve. At 32 entries the worst path was the cluster 2 fault-valid input
-into the intake's ready register (+22.6 ps), which runs eleven gate levels
-after the 460 ps input budget. The equivalence check proved the placed
-netlist equal to the RTL (scan_en held at 0, scan outputs removed).
+specification's -57 ps (5% of the period) at the first detailed placement.
+The worst endpoints are the request queue's payload and the resolve queue's
+tag registers, fed from the F3 resolve. At 32 entries the worst path was the
+cluster 2 fault-valid input into the intake's ready register (+22.6 ps),
+which runs eleven gate levels after the 460 ps input budget. The
+equivalence check proved the placed netlist equal to the RTL (scan_en held
+at 0, scan outputs removed).
 
 3 Not yet run
 =============

@@ -515,8 +515,12 @@ module pri_tb;
 
   // Indirect PRG table read; returns the 64-bit entry and the error flag
   task automatic table_read(input logic [7:0] index, output logic [63:0] entry, output logic failed);
-    logic [31:0] data;
     ahb_write(ADDR_PRG_INDEX, {24'h0, index});
+    table_result(index, entry, failed);
+  endtask
+
+  task automatic table_result(input logic [7:0] index, output logic [63:0] entry, output logic failed);
+    logic [31:0] data;
     entry  = '0;
     failed = 1;
     for (int k = 0; k < 60; k++) begin
@@ -555,6 +559,45 @@ module pri_tb;
                             members, mask));
     if (members == 0 && (entry[TABLE_COUNT_LSB +: COUNT_W] == 0 || entry[TABLE_MASK_LSB +: MASK_W] == 0))
       model.error($sformatf("PRG table of %s reads %h with no fault counted", group.name(), entry));
+  endtask
+
+  // The table is read once, at most 9.7 ns after the edge that ends the
+  // PRG_INDEX write. A response transferred at the sixth clk edge after that
+  // edge writes the table in R3, more than 10 ns after it, so the entry
+  // returned must still be the open one.
+  task automatic table_read_before_response(input int trial);
+    pri_group    group;
+    logic [63:0] entry;
+    logic        failed;
+    logic [35:0] page;
+    int          cluster;
+    int          first;
+    page    = 36'h8400 + 36'(trial);
+    cluster = trial % 4;
+    first   = model.requests_total;
+    void'(send_fault(cluster, cluster, 1, PASID_C, page, 3'b001));
+    wait_requests(first + 1, 100, "raced table read");
+    wait_clk(10 + 3 * trial);
+    group = take_held(PASID_C, page);
+    if (group == null)
+      return;
+
+    fork
+      ahb_write(ADDR_PRG_INDEX, {24'h0, group.index});
+      begin
+        repeat (2) @(negedge hclk);
+        @(posedge hclk);
+        answer_at(group, cycle + 6, 0);
+      end
+    join
+    table_result(group.index, entry, failed);
+
+    if (failed !== 1'b0 || entry[TABLE_STATE_LSB +: 2] !== STATE_OPEN ||
+        entry[TABLE_PAGE_LSB +: PAGE_W] !== group.page || entry[TABLE_COUNT_LSB +: COUNT_W] !== COUNT_W'(1) ||
+        entry[TABLE_MASK_LSB +: MASK_W] !== MASK_W'(1) << (5 * cluster))
+      model.error($sformatf("indirect read of %s raced by its response reads %h (error %b), expected the open entry",
+                            group.name(), entry, failed));
+    wait_idle(300, "raced table read");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1906,6 +1949,12 @@ module pri_tb;
     ahb_check(ADDR_STATUS, 32'h20, 32'h0, "indirect read not busy");
     host.hold = 0;
     wait_idle(300, "table");
+
+    // Indirect reads raced by the response of their own group, at seven phases of hclk
+    host.hold = 1;
+    for (int k = 0; k < 7; k++)
+      table_read_before_response(k);
+    host.hold = 0;
 
     // Open group count and unexpected response count
     host.hold = 1;
