@@ -1143,12 +1143,65 @@ fast-corner delay at its load is at least its own. Any other banned cell
 becomes the smallest permitted size of the same function and Vt, and an
 SLVT sequential cell becomes the same cell in LVT.
 
+The networks are listed in the table below, each in the Vt of the cell it
+replaces. Each is proved equal to the Liberty function of the banned cell
+over all input values before the ECO uses it. Where a permitted cell has
+one input more than the function needs, the last input is connected twice,
+which saves a cell over a two-level network.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Banned function
+     - Network of permitted cells
+   * - NAND4, NAND5, NOR4, NOR5
+     - AND4x1, AND5x1, OR4x1, OR5x1, each with INVx1
+   * - AOI31, AOI32, AOI33, AOI222, AOI322, AOI331, AOI332, AOI333
+     - AO31x2, AO32x1, AO33x2, AO222x2, AO322x2, AO331x1, AO332x1, AO333x1,
+       each with INVx1
+   * - OAI31, OAI33, OAI211, OAI221, OAI222, OAI331, OAI332, OAI333
+     - OA31x2, OA33x2, OA211x2, OA221x2, OA222x2, OA331x1, OA332x1, OA333x1,
+       each with INVx1
+   * - OAI321, OAI322
+     - OA331x1 or OA332x1 with B3 joined to B2, and INVx1
+   * - MAJI
+     - MAJx2 and INVx1
+   * - AOI311, AOI321
+     - AO31x2 or AO32x1, then NOR2x1 with C
+   * - OAI311
+     - OA31x2, then NAND2x1 with C1
+   * - OAI32
+     - OR3x1 of A1 to A3, then OAI21x1 with B1 and B2
+   * - A2O1A1I
+     - AO21x1, then NAND2x1 with C
+   * - A2O1A1O1I
+     - AO21x1, then AOI21x1 with C and D
+   * - O2A1O1I
+     - OA21x2, then NOR2x1 with C
+   * - HA
+     - NAND2x1 for CON and XNOR2x1 for SN
+   * - HB1 to HB4
+     - A chain of BUFx2 in RVT, the slowest permitted buffer, one more
+       ahead of the last until the chain's FF delay at the old load reaches
+       the hold buffer's on both edges
+
+In the frozen database 73,164 of the 111,355 logic instances are banned
+(runs/, census of banned cells before the ECO). The networks alone add
+13,575 cells, 12.2% of the logic instances, after 196 inverter pairs are
+dropped, and the hold chains about 9,000 more. The limit of 5% added or
+resized instances below therefore cannot be met by this replacement. The
+share is measured on the ECO database and stands as an open item with its
+figure.
+
 The ECO proceeds in the order below:
 
 #. Read the frozen database and remove the fill cells.
 #. Replace every banned instance.
-#. Repair setup and hold at the updated placement RC, with permitted cells
-   only.
+#. Repair hold at the updated placement RC, with permitted cells only,
+   larger sizes and new buffers. Setup is repaired in the later rounds, on
+   extracted parasitics, because a setup repair on placement estimates
+   resized 8,008 cells where the extracted layout needed 244.
 #. Legalize with the unchanged cells locked, and connect the supplies.
 #. Remove the wires of every net whose pins changed or moved, and route
    those nets again, global and then detailed.

@@ -11,6 +11,7 @@ set output     $::env(ECO_OUTPUT)
 set spef       [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : ""}]
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set repair_setup $::env(ECO_REPAIR_SETUP)
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
 
 read_db $results_dir/$input.odb
 read_corner_views
@@ -49,12 +50,14 @@ write_report ${output}_before.txt {
 # Setup is repaired only on extracted parasitics. Placement estimates read
 # this layout 36 ps worse than extraction after the swap (and the frozen
 # one 69 ps worse), and a setup repair on them resized 8,008 cells that
-# the extracted layout did not need.
+# the extracted layout did not need. On extracted parasitics the repair
+# aims 20 ps past the limit, because the reroute of its changes took 8 ps
+# of a repair aimed at 0.
 set options {-skip_gate_cloning -skip_remap -skip_cell_moves -skip_placing_again -skip_last_gasp
              -skip_size_down -skip_buffer_removal}
 repair_design
 if {$repair_setup} {
-  repair_timing -setup -hold -hold_margin $hold_margin {*}$options
+  repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$options
 } else {
   repair_timing -hold -hold_margin $hold_margin {*}$options
 }

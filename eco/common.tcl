@@ -76,13 +76,20 @@ proc read_reference_placement {} {
   close $channel
   set start [string first "\nCOMPONENTS" $text]
   set end   [string first "\nEND COMPONENTS" $text]
+  set pattern {^\s*-\s+(\S+)\s+(\S+)\s+(?:\+\s+(?:SOURCE|WEIGHT)\s+\S+\s+)*\+\s+(?:PLACED|FIXED|FIRM|LOCKED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)}
   set ::reference [dict create]
-  foreach {- name master x y orient} [regexp -all -inline -line \
-      {^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED|FIRM|LOCKED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)} \
-      [string range $text $start $end]] {
+  set listed 0
+  foreach line [split [string range $text $start $end] \n] {
+    if {![string match "*- *" $line]} continue
+    incr listed
+    # Fill is removed before every edit, so it is no reference
+    if {[string match "* FILLER*" $line]} continue
+    if {![regexp $pattern $line -> name master x y orient]} {
+      error "$file: unparsed component: $line"
+    }
     dict set ::reference [string map {\\ {}} $name] [list $master $x $y $orient]
   }
-  if {[dict size $::reference] < 1000} { error "$file: only [dict size $::reference] placed components read" }
+  if {!$listed} { error "$file: no components" }
 }
 
 # An instance is unchanged if the reference has it with the same master,
