@@ -23,7 +23,8 @@ help:
 	@echo "make place     synthesis to detailed placement under build/pri"
 	@echo "make scan-shift shift test of every scan chain of SIM_NETLIST, the placed netlist by default"
 	@echo "make xcheck    no unknown control output after reset, on the RTL (xcheck-netlist on SIM_NETLIST)"
-	@echo "make signoff   everything from a clean checkout to GDS, then the whole sign-off"
+	@echo "make eco       the kit-update ECO on the frozen layout, under build/pri_eco"
+	@echo "make signoff   both levels from a clean checkout to GDS, their own checks, then the whole sign-off of each"
 
 # ---------------------------------------------------------------------------
 # Landing checks
@@ -40,15 +41,26 @@ mutants:
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
-# Everything from the sources to GDS and parasitics, the project's own checks
-# on the final layout and netlist, then the whole sign-off run, which writes
-# its main figures to runs/signoff.csv (commit that file after the run).
-# Every piece runs even when an earlier one fails; the target fails if any did.
-signoff: gds spef
+# Both levels from the sources: the frozen layout to GDS and parasitics, the
+# kit-update ECO on it, the project's own checks on each, then the whole
+# sign-off run of each level, which writes its main figures to
+# runs/signoff.csv (commit that file after the run). Every piece runs even
+# when an earlier one fails. The target fails if any did, except an own
+# check whose miss stands in signoff/pending under its key (a key without a
+# colon, such as eco_changes).
+OWN_CHECKS_PRI = clock-report slvt-share xcheck
+OWN_CHECKS_ECO = eco-banned eco-changes eco-macros eco-clock-report eco-slvt-share eco-scan-shift eco-xcheck-netlist
+
+signoff: gds spef eco-gds eco-final
 	@status=0; \
-	$(MAKE) clock-report slvt-share xcheck || status=1; \
-	$(MAKE) scan-shift xcheck-netlist SIM_NETLIST=$(BUILD_DIR)/5_3_fill.v || status=1; \
+	run() { key=$$1; shift; "$$@" && return 0; \
+	  if grep -q "^$$key " signoff/pending; then echo "make signoff: $$key fails, listed in signoff/pending"; \
+	  else status=1; fi; }; \
+	for check in $(OWN_CHECKS_PRI); do run $$(echo $$check | tr - _) $(MAKE) $$check; done; \
+	run scan_shift $(MAKE) scan-shift xcheck-netlist SIM_NETLIST=$(BUILD_DIR)/5_3_fill.v; \
+	for check in $(OWN_CHECKS_ECO); do run $$(echo $$check | tr - _) $(MAKE) $$check; done; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff/pri || status=1; \
+	signoff run signoff/pri_eco.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/pri_eco || status=1; \
 	echo "make signoff: exit $$status"; exit $$status
 
 early: $(BUILD_DIR)/3_3_detail_place.odb

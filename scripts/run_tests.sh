@@ -48,6 +48,16 @@ step signoff_early signoff run signoff/pri.toml --early build/pri/3_3_detail_pla
 step floorplan make check-floorplan
 step floorplan_bad_input make check-floorplan-bad
 
+# Kit update: derived kit, its bad inputs, the ECO checks' bad inputs on the
+# frozen final layout and the ECO level's constraints on the netlist
+step flow_final make final
+step kit make kit
+step kit_bad_input make kit-bad
+step eco_banned_bad_input make eco-banned-bad
+step eco_changes_bad_input make eco-changes-bad
+step eco_macros_bad_input make eco-macros-bad
+step signoff_early_eco signoff run signoff/pri_eco.toml --early build/pri/1_synth.v -j 8 --out build/signoff/ci-early-eco
+
 # Four-state simulation of the RTL and the placed netlist
 step xcheck make xcheck
 step xcheck_bad_input make xcheck-bad
