@@ -164,6 +164,11 @@ foreach inst [$block getInsts] {
 # ---------------------------------------------------------------------------
 # Each replaced hold buffer gets permitted buffers ahead of it until the
 # chain's FF delay at the load reaches the old cell's on both edges.
+# With ECO_HOLD_CHAINS=0 (a trial, not the specified replacement) each hold
+# buffer becomes one BUFx2 and the repair rounds add buffers only where an
+# endpoint misses its hold margin.
+set hold_chains [expr {[info exists ::env(ECO_HOLD_CHAINS)] ? $::env(ECO_HOLD_CHAINS) : 1}]
+if {!$hold_chains} { set hold_delays [dict create] }
 set hold_lengths [dict create]
 dict for {name old} $hold_delays {
   set chain [list $name]

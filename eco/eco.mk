@@ -11,7 +11,7 @@ ECO_KIT         = $(KIT_DIR)/banned_cells.txt $(KIT_DIR)/replacements.tsv $(KIT_
 ECO_RULES       = $(KIT_DIR)/rcx_patterns.rules
 export FROZEN_DIR KIT_DIR
 
-.PHONY: eco eco-swap eco-round1 eco-final eco-gds eco-census eco-frozen-timing
+.PHONY: eco eco-swap eco-round1 eco-final eco-gds eco-census eco-rc-table
 
 # ---------------------------------------------------------------------------
 # Replacement table
@@ -83,19 +83,35 @@ eco-gds:    $(ECO_DIR)/eco_final.gds
 eco:        eco-gds
 
 # ---------------------------------------------------------------------------
-# Timing of the frozen layout at each RC set
+# Both layouts at both RC sets
 # ---------------------------------------------------------------------------
-# The frozen DEF extracted and timed as the ECO's stages are, with the
-# kit's rules (installed) and the kit update's (updated), for the FF hold
-# histogram before the ECO and what the update costs before it.
+# Each layout (frozen, eco) extracted and timed as the ECO's stages are,
+# with the kit's rules (installed) and the kit update's (updated), for the
+# FF hold histograms and the clock figures of both RC sets. Sign-off's own
+# figures at both sets come from signoff run -D rcx=... (see runs/).
 ECO_KIT_RULES_installed = $(PLATFORM_DIR)/rcx_patterns.rules
 ECO_KIT_RULES_updated   = $(ECO_RULES)
+ECO_LAYOUT_frozen       = $(FROZEN_DIR)/5_3_fill.def
+ECO_LAYOUT_eco          = $(ECO_DIR)/eco_final.def
 
 $(ECO_DIR)/frozen_%/frozen_timing.txt: $(FROZEN_DIR)/5_3_fill.odb eco/5_extract.tcl $(ECO_RULES)
-	@mkdir -p $(dir $@)/reports
-	ln -sf $(realpath $(FROZEN_DIR))/5_3_fill.def $(dir $@)/frozen.def
-	RESULTS_DIR=$(dir $@) ECO_INPUT=frozen ECO_OUTPUT=frozen ECO_RULES=$(ECO_KIT_RULES_$*) \
-	  $(RUN_OPENROAD) eco/5_extract.tcl > $(dir $@)/extract.log 2>&1 || { tail -20 $(dir $@)/extract.log; exit 1; }
-	cp $(dir $@)/reports/frozen_timing.txt $@
+	$(call rc_timing,frozen,$*,$@)
 
-eco-frozen-timing: $(ECO_DIR)/frozen_installed/frozen_timing.txt $(ECO_DIR)/frozen_updated/frozen_timing.txt
+$(ECO_DIR)/eco_%/eco_timing.txt: $(ECO_DIR)/eco_final.def eco/5_extract.tcl $(ECO_RULES)
+	$(call rc_timing,eco,$*,$@)
+
+# $(call rc_timing,LAYOUT,RC,TARGET) extracts, times and reports the clock
+define rc_timing
+	@mkdir -p $(dir $(3))reports
+	ln -sf $(realpath $(ECO_LAYOUT_$(1))) $(dir $(3))$(1).def
+	RESULTS_DIR=$(dir $(3)) ECO_INPUT=$(1) ECO_OUTPUT=$(1) ECO_RULES=$(ECO_KIT_RULES_$(2)) \
+	  $(RUN_OPENROAD) eco/5_extract.tcl > $(dir $(3))extract.log 2>&1 || { tail -20 $(dir $(3))extract.log; exit 1; }
+	RESULTS_DIR=$(dir $(3)) CLOCK_DEF=$(dir $(3))$(1).def CLOCK_SPEF=$(dir $(3))$(1)_slow.spef \
+	  $(RUN_OPENROAD) scripts/clock_report.tcl > $(dir $(3))clock_report.log 2>&1; \
+	  grep '^PASS\|^FAIL' $(dir $(3))clock_report.log
+	cp $(dir $(3))reports/$(1)_timing.txt $(3)
+endef
+
+eco-rc-table: $(foreach layout,frozen eco,$(foreach rc,installed updated,$(ECO_DIR)/$(layout)_$(rc)/$(layout)_timing.txt))
+	@for dir in frozen_installed frozen_updated eco_installed eco_updated; do \
+	  echo "== $$dir"; head -2 $(ECO_DIR)/$$dir/*_timing.txt; grep '^PASS\|^FAIL' $(ECO_DIR)/$$dir/clock_report.log; done
