@@ -51,8 +51,9 @@ write_report ${output}_before.txt {
 # this layout 36 ps worse than extraction after the swap (and the frozen
 # one 69 ps worse), and a setup repair on them resized 8,008 cells that
 # the extracted layout did not need. On extracted parasitics the repair
-# aims 20 ps past the limit, because the reroute of its changes took 8 ps
-# of a repair aimed at 0.
+# aims 35 ps past the limit: the reroute of its changes took 8 ps of a
+# repair aimed at 0, and sign-off read the coalescing key path 16 ps worse
+# than this flow's extraction (-2.8 ps against +13.2 ps at 20 ps aimed).
 set options {-skip_gate_cloning -skip_remap -skip_cell_moves -skip_placing_again -skip_last_gasp
              -skip_size_down -skip_buffer_removal}
 repair_design

@@ -58,7 +58,7 @@ $(eval $(call eco_stage,e2_repair,eco/2_repair.tcl,e2_repair.odb,$(ECO_DIR)/e1_s
 $(eval $(call eco_stage,e3_route,eco/3_route.tcl,e3_route.odb,$(ECO_DIR)/e2_repair.odb,ECO_INPUT=e2_repair ECO_OUTPUT=e3_route,$(RUN_ROUTE)))
 $(eval $(call eco_stage,e4_fill,eco/4_fill.tcl,e4_fill.odb,$(ECO_DIR)/e3_route.odb,ECO_INPUT=e3_route ECO_OUTPUT=e4_fill,$(RUN_LAYOUT)))
 $(eval $(call eco_stage,e5_extract,eco/5_extract.tcl,e5_extract_slow.spef,$(ECO_DIR)/e4_fill.odb $(ECO_RULES),ECO_INPUT=e4_fill ECO_OUTPUT=e5_extract ECO_RULES=$(ECO_RULES),$(RUN_OPENROAD)))
-$(eval $(call eco_stage,e6_repair,eco/2_repair.tcl,e6_repair.odb,$(ECO_DIR)/e5_extract_slow.spef,ECO_INPUT=e4_fill ECO_OUTPUT=e6_repair ECO_SPEF=$(ECO_DIR)/e5_extract ECO_HOLD_MARGIN=10 ECO_REPAIR_SETUP=1 ECO_SETUP_MARGIN=20 ECO_REFERENCE=$(ECO_DIR)/e4_fill.def,$(RUN_LAYOUT)))
+$(eval $(call eco_stage,e6_repair,eco/2_repair.tcl,e6_repair.odb,$(ECO_DIR)/e5_extract_slow.spef,ECO_INPUT=e4_fill ECO_OUTPUT=e6_repair ECO_SPEF=$(ECO_DIR)/e5_extract ECO_HOLD_MARGIN=10 ECO_REPAIR_SETUP=1 ECO_SETUP_MARGIN=35 ECO_REFERENCE=$(ECO_DIR)/e4_fill.def,$(RUN_LAYOUT)))
 $(eval $(call eco_stage,e7_route,eco/3_route.tcl,e7_route.odb,$(ECO_DIR)/e6_repair.odb,ECO_INPUT=e6_repair ECO_OUTPUT=e7_route ECO_REFERENCE=$(ECO_DIR)/e4_fill.def,$(RUN_ROUTE)))
 $(eval $(call eco_stage,e8_fill,eco/4_fill.tcl,e8_fill.odb,$(ECO_DIR)/e7_route.odb,ECO_INPUT=e7_route ECO_OUTPUT=e8_fill,$(RUN_LAYOUT)))
 $(eval $(call eco_stage,e9_extract,eco/5_extract.tcl,e9_extract_slow.spef,$(ECO_DIR)/e8_fill.odb $(ECO_RULES),ECO_INPUT=e8_fill ECO_OUTPUT=e9_extract ECO_RULES=$(ECO_RULES),$(RUN_OPENROAD)))
