@@ -11,7 +11,7 @@ ECO_KIT         = $(KIT_DIR)/banned_cells.txt $(KIT_DIR)/replacements.tsv $(KIT_
 ECO_RULES       = $(KIT_DIR)/rcx_patterns.rules
 export FROZEN_DIR KIT_DIR
 
-.PHONY: eco eco-swap eco-round1 eco-final eco-gds eco-census eco-rc-table
+.PHONY: eco eco-swap eco-round1 eco-final eco-gds eco-census eco-rc-table eco-picture
 
 # ---------------------------------------------------------------------------
 # Replacement table
@@ -115,3 +115,10 @@ endef
 eco-rc-table: $(foreach layout,frozen eco,$(foreach rc,installed updated,$(ECO_DIR)/$(layout)_$(rc)/$(layout)_timing.txt))
 	@for dir in frozen_installed frozen_updated eco_installed eco_updated; do \
 	  echo "== $$dir"; head -2 $(ECO_DIR)/$$dir/*_timing.txt; grep '^PASS\|^FAIL' $(ECO_DIR)/$$dir/clock_report.log; done
+
+# doc/images/routed_eco.png, the ECO's final layout with its wires
+eco-picture: $(ECO_DIR)/eco_final.def
+	@mkdir -p $(ECO_LOG_DIR)
+	PICTURE_DEF=$(ECO_DIR)/eco_final.def PICTURE_PNG=$(ECO_DIR)/routed.png PICTURE_WIRES=1 \
+	  $(RUN_OPENROAD) flow/picture.tcl > $(ECO_LOG_DIR)/picture.log 2>&1
+	convert $(ECO_DIR)/routed.png -resize 60% -colors 16 doc/images/routed_eco.png

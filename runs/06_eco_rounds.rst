@@ -10,9 +10,9 @@ Kit-update ECO rounds on the frozen database
 1 Runs
 ======
 
-Five ECO runs were made on the frozen database (build/pri/5_3_fill.odb, the
+Six ECO runs were made on the frozen database (build/pri/5_3_fill.odb, the
 layout of ``make signoff`` at 436ee99) with the derived kit of ``make kit``.
-Runs A to C ran the ECO stages one after the other from the working tree,
+Runs A to C, E and F ran the ECO stages one after the other from the working tree,
 each in a folder of its own under /var/cache, with the layout tool pinned at
 4 threads (8 for the router). Run D is ``make eco`` at commit 69cd67b in the
 project's build folder. Timing below is the flow's own extraction with the
@@ -57,6 +57,12 @@ line has no SOURCE field, so 27,453 of the frozen cells counted as changed.
      - as C
      - as C
      - as C
+   * - F
+     - second round aims setup 35 ps past the limit (commit 87c293a)
+     - -117.7 / +25.6
+     - +4.4 / +13.9
+     - 21.74%
+     - 1.45%
    * - E
      - trial: each hold buffer becomes one BUFx2 (ECO_HOLD_CHAINS=0), and
        hold repair adds buffers where an endpoint misses
@@ -195,3 +201,41 @@ resized: the 13,575 network cells (12.2%) stay, and the hold buffers cost
 specification sets, which keeps each hold buffer's delay by construction,
 so the ECO keeps the chains. The trial shows that no replacement of the hold
 buffers brings the share under 5% while the networks alone take 12.2%.
+
+9 Whole sign-off of run D
+=========================
+
+``signoff run signoff/pri_eco.toml`` on run D's layout (make eco at
+69cd67b, without ``--record``) took 64 minutes and failed two checks:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed, 1233 s
+         fail setup/func/SS: -0.00279 ns (at least 0), u_coalesce.g_f1[0].key_q[52]$_DFF_P_/QN to u_coalesce.slot_tag_q[21]$_DFFE_PP_/D; 4 of 50126 endpoints miss, by 0.007472 ns in all
+   ERROR record       0 of 1 items passed, 0 s
+         error run: runs/signoff.csv has no row for pri_eco: run once with --record, and commit it
+   SIGNOFF FAIL pri_eco (not signed off): 28 passed; failed: slack, record; not applicable: antenna, rebuilt, levels, faults
+
+Every other check passed, among them frozen (ports, pins, pin order and
+outline as frozen), equiv and rtl, drc, lvs, routing, power (74.4 mW) and ir.
+The record check needs the first recorded run, which ``make signoff`` makes.
+
+The failing path is the coalescing key broadcast, one of the three known
+losses: the F1 key register through its fanout inverters to an OA221 network
+(OA221x2 and its inverter), an OR5 network, a hold chain of two BUFx2 that
+kept a frozen hold buffer's delay, and the slot tag's OA332 network. The
+flow's extraction read the same path at +13.2 ps, so sign-off reads it 16 ps
+worse (8 ps of it in the launch clock, the rest along the wires). The fix
+aims the second round's setup repair 35 ps past the limit in place of 20
+(commit 87c293a). With that, run F (run C's first round and a second round
+at 35 ps) resized 639 cells, 581 of them Vt swaps, and
+``signoff run ... --only slack`` on its layout read:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1114 s
+   setup_slack_func_SS_ns 0.0124   hold_slack_func_FF_ns 0.0142
+   setup_slack_shift_SS_ns 5.6341  hold_slack_shift_FF_ns 0.0142
+
+Run F added or resized 21.74% of the base (1.45% without the networks' and
+hold chains' extra cells).
