@@ -44,22 +44,22 @@ endef
 # ---------------------------------------------------------------------------
 # Banned cells, instance changes, macros and floorplan
 # ---------------------------------------------------------------------------
-eco-banned:
+eco-banned: $(BANNED_LIST)
 	python3 scripts/eco_banned.py $(ECO_DEF) $(BANNED_LIST)
 
 # The frozen database and a small copy with one SLVT clock gate must fail;
 # the same copy with that gate in LVT must pass.
-eco-banned-bad:
+eco-banned-bad: $(BANNED_LIST)
 	python3 tests/cases/eco_banned_bad.py $(FROZEN_DEF) $(BANNED_LIST) $(ECO_CASES)/banned
 	$(call eco_expect,FAIL,ECO BANNED CHECK,python3 scripts/eco_banned.py $(FROZEN_DEF) $(BANNED_LIST),$(ECO_LOGS)/banned_frozen.log)
 	$(call eco_expect,PASS,ECO BANNED CHECK,python3 scripts/eco_banned.py $(ECO_CASES)/banned/clean.def $(BANNED_LIST),$(ECO_LOGS)/banned_clean.log)
 	$(call eco_expect,FAIL,ECO BANNED CHECK,python3 scripts/eco_banned.py $(ECO_CASES)/banned/one_sl_icg.def $(BANNED_LIST),$(ECO_LOGS)/banned_one_sl_icg.log)
 
-eco-changes:
+eco-changes: $(REPLACEMENTS) $(BANNED_LIST)
 	python3 scripts/eco_changes.py $(FROZEN_DEF) $(ECO_DEF) $(REPLACEMENTS) --banned $(BANNED_LIST)
 
 # A frozen copy with 6% of its logic instances resized must fail.
-eco-changes-bad:
+eco-changes-bad: $(REPLACEMENTS) $(BANNED_LIST)
 	@mkdir -p $(ECO_CASES)
 	python3 tests/cases/eco_changes_bad.py $(FROZEN_DEF) $(REPLACEMENTS) $(ECO_CASES)/resized.def 6
 	$(call eco_expect,FAIL,ECO CHANGES CHECK,python3 scripts/eco_changes.py $(FROZEN_DEF) $(ECO_CASES)/resized.def $(REPLACEMENTS) --banned $(BANNED_LIST),$(ECO_LOGS)/changes_resized.log)
