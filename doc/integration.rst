@@ -171,26 +171,473 @@ each chain inverts the data between its input and output. Scan shift runs at
 8 Hand-off views
 ================
 
-The Makefile builds the views below for the frozen and the ECO database. The
-ECO database is the one to integrate.
+The views are built by make from a level's final database and are never
+committed. There are two levels. ``pri`` is the frozen database that the
+last whole sign-off judged, and ``pri_eco`` is the ECO after the kit update,
+which is the one to integrate. The table below gives the files that each
+level's views are read from.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 85
+   :widths: 16 42 42
 
-   * - View
-     - Content
+   * - Item
+     - ``pri``
+     - ``pri_eco``
+   * - Database
+     - ``build/pri/5_3_fill.odb`` and ``.def``
+     - ``build/pri_eco/eco_final.odb`` and ``.def``
    * - GDS
-     - Layout of the block, with the SRAM macros as references to the kit's
-       views
-   * - LEF
-     - Abstract with outline, pins and obstructions
-   * - Liberty
-     - Timing model of the block at the slow and the fast sign-off corners
+     - ``build/pri/6_final.gds``
+     - ``build/pri_eco/eco_final.gds``
    * - Netlist
-     - Verilog netlist with the scan chains stitched
-   * - SPEF
-     - Extracted parasitics at both RC sets, the installed kit's and the
-       updated kit's
-   * - SDC
-     - Constraints for the functional and the scan shift modes
+     - ``build/pri/5_3_fill.v``
+     - ``build/pri_eco/eco_final.v``
+   * - Parasitics
+     - ``build/pri/6_final_{slow,fast}.spef``
+     - ``build/pri_eco/eco_final_{slow,fast}.spef``
+   * - Extraction rules
+     - The kit's ``rcx_patterns.rules``
+     - ``build/kit/rcx_patterns.rules``, placement RC
+       ``build/kit/setRC.tcl``
+
+8.1 Rebuilding the views
+------------------------
+
+One variable selects the level. The views are written to
+``build/views/LEVEL`` unless ``VIEWS_DIR`` names another folder, and the
+check compares them with the whole sign-off in ``build/signoff/LEVEL``,
+where ``make signoff`` writes it, unless ``VIEWS_SIGNOFF`` names another::
+
+    make views VIEWS_LEVEL=pri_eco
+    make views-check VIEWS_LEVEL=pri_eco
+
+The level folders ``build/pri`` and ``build/pri_eco`` belong to the layout
+flow and the ECO, so the views never write there. The rules name the
+level's files by their absolute paths, which no rule of the flow builds, so
+making the views never reruns or restamps a layout stage. The layout tool reads the database once for the abstract, the
+netlists and the supply pins (``flow/7_1_views.tcl``) and once for the pin
+order. Every timing session runs in OpenROAD with one corner loaded: one a
+mode and corner for the constraints (``flow/7_2_sdc.tcl``) and one a corner
+for the timing model (``flow/7_3_liberty.tcl``). ``MANIFEST`` in the views
+folder gives the level, the commit and the SHA-256 of every source and
+view.
+
+8.2 Contents
+------------
+
+The table below lists the views of one level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Content
+   * - ``gds/pri.gds``
+     - Copy of the level's merged stream, with the SRAM macros as their LEF
+       views
+   * - ``lef/pri.lef``
+     - Abstract with the 260.496 x 187.920 um outline, every signal pin on
+       its layer and rectangle (M5 on the north and south edges, M4 on the
+       east edge), VDD and VSS as 12 M9 straps each, and blockages over the
+       whole outline on M1 to M8
+   * - ``lib/pri_{SS,TT,FF}.lib``
+     - Timing models in the functional mode (section 8.3)
+   * - ``netlist/pri.v``
+     - Final netlist without fillers and taps
+   * - ``netlist/pri_physical.v``
+     - Final netlist with the fillers and taps and every VDD and VSS
+       connection
+   * - ``spef/pri_{SS,TT,FF}.spef``
+     - Extracted parasitics, one file a corner
+   * - ``sdc/pri_{func,shift}_{SS,TT,FF}.sdc``
+     - Stand-alone constraints, one file a mode and corner (section 8.4)
+   * - ``pins/pri_pins.tsv``
+     - Pin order (section 8.5)
+
+The layout tool's abstract already carries the M9 supply straps. The views
+script keeps its blockages on the routing layers only, so the implant layers
+and M9 are dropped, and it compares each supply strap with the database.
+M8 stays blocked because it carries the block's power mesh. Each level is
+extracted with one set of rules (the kit's for ``pri``, the kit update's for
+``pri_eco``), so its slow and fast parasitics hold the same values and
+differ only in their date line. The TT model and SPEF therefore use that one
+extraction with the TT libraries. The ECO level's models are thus written
+from the ECO's own extraction at the updated RC.
+
+The hand-off GDS equals the level's file. Its SHA-256 differs from the one
+in the report of the last whole sign-off, the repeat at commit 87e02cc in
+the run record Whole recorded sign-off from a clean checkout, because a GDS stream holds the
+time it was written. The views check compares the two streams byte by byte,
+and all 2,760 differing bytes lie in the library and structure dates.
+
+8.3 Timing models
+-----------------
+
+Each model is written by ``write_timing_model`` in a session that holds one
+corner only, because with several corners loaded every view would get the
+slow clock-to-output. The session reads the functional mode's stand-alone
+constraints at that corner, in a copy in which each port's driving cell is
+replaced by the transition it gave at the port (24.9 ps rising at ``clk`` at
+SS). No arc therefore holds the delay of an external driver, the clock
+port's included, while the first stage inside still sees the characterized
+slew.
+
+A model holds a scalar setup and hold time of each input against its clock
+and a clock-to-output table of each output against load. The clock-to-output
+is the late value only, so a hold check at the receiving register is
+optimistic by the block's early to late spread. The last whole sign-off
+gave an output hold slack of 45.9 ps at FF. The model has no derates, so the chip's timing must apply
+its own to the model's arcs to keep sign-off's margins.
+
+The model holds no arc for 120 ports: 63 outputs that are constant and 56
+inputs that are never read (both listed in the sign-off configuration), and
+``scan_en``, which the functional mode holds at 0. ``rst_n`` has a setup arc
+against ``clk``, but the chip must keep the mode files' bound on it instead,
+one ``clk`` period with the clock latency ignored and no hold check.
+
+The table below compares the models' port times with the port paths of the
+last whole sign-off, with its clock uncertainty taken off. An input's time
+is read from the worst path that sign-off lists at each register the input
+reaches. Each figure is
+the model's time minus sign-off's, in ps, from the frozen level's views run
+of 21 December 2026 (``make views-check``, manifest at commit e73fec5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Corner
+     - Input setup, 670 ports
+     - Input hold, 700 to 702 ports
+     - Clock to output, 702 ports
+   * - SS
+     - -32.5 mean, -61.4 to +32.5
+     - -51.6 mean, -60.2 to -25.7
+     - -20.2 mean, -31.3 to -17.1
+   * - TT
+     - -22.3 mean, -39.3 to +20.9
+     - -41.5 mean, -47.4 to -18.2
+     - -16.2 mean, -27.3 to -11.9
+   * - FF
+     - -16.9 mean, -28.2 to +8.9
+     - -36.8 mean, -41.9 to -15.3
+     - -13.6 mean, -25.0 to -7.9
+
+The models lie below sign-off because sign-off derates every cell and net
+delay by 5%, counts the external drivers and extracts its own parasitics,
+whose clock arrivals are about 3% longer. The views check therefore allows
+the model to lie below sign-off by 13% of the port clock's arrival (5% for
+each of the two clock paths and 3% for the parasitics), 5% of the port's own
+path and 25 ps for the drivers, and above it by 25 ps. The
+one input above that, ``hrst_n`` at +32.5 ps at SS, has its worst path to a
+register whose own worst path starts at another port, so sign-off's list
+does not show it. Its setup slack there is 1,564.3 ps with the stand-alone
+constraints, against 1,629.5 ps on sign-off's listed path.
+
+8.4 Stand-alone constraints
+---------------------------
+
+The mode files source the sign-off command's SDC procedures. Once the clock tree is
+built, these procedures name the register whose clock arrival is nearest the mean
+of its clock, and every budgeted input and output delay counts from that
+register's clock pin (``-reference_pin``). The hand-off files read the real
+mode file in a session with the level's netlist, one corner's parasitics and
+libraries and ``::clock_tree_built`` set, and write it out again with
+``write_sdc``. Clocks, uncertainty, derates, drivers, loads and exceptions
+are written as read, both clocks are propagated, and the unread inputs keep
+their delays against the clock alone. The functional files differ from the
+mode file in the resolved reference registers only. The shift files also
+move the case analysis of ``scan_en`` off the clock gates (section 8.4.1).
+
+The table below gives the registers that were resolved for the frozen level,
+with their clock arrival midway between early and late. Both modes name the
+same register at each corner, as sign-off's modes do.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 60 20
+
+   * - Corner
+     - Clock
+     - Reference register
+     - Arrival
+   * - SS
+     - clk
+     - ``g_cluster[2].g_pair[1].u_queue.free_map_q[235]$_SDFF_PP1_``
+     - 247.3 ps
+   * - SS
+     - hclk
+     - ``u_csr.u_config_ack_sync.stage1$_DFF_P_``
+     - 118.0 ps
+   * - TT
+     - clk
+     - ``g_cluster[2].u_streams.g_context[14].last_code_q[2]$_SDFFE_PP0P_``
+     - 191.1 ps
+   * - TT
+     - hclk
+     - ``u_csr.ahb_hrdata[1]$_SDFFE_PP0P_``
+     - 88.3 ps
+   * - FF
+     - clk
+     - ``g_cluster[0].u_intake.g_entry[1].data_q[159]$_DFF_P_``
+     - 160.9 ps
+   * - FF
+     - hclk
+     - ``u_csr.u_core_in_reset_sync.stage2$_DFF_P_``
+     - 71.7 ps
+
+The register differs with corner and level, so there is one file for each
+mode and corner. A delay counted from the clock's ideal edge instead is the
+budget plus the arrival, for example 460 + 247.3 = 707.3 ps for a cluster
+input at SS. With sign-off's own parasitics the same session names
+sign-off's registers at SS (``u_coalesce.g_entry[15].key_q[1]$_DFF_P_`` at
+255.1 ps and ``u_csr.u_core_in_reset_sync.stage2$_DFF_P_`` at 119.6 ps).
+The hand-off parasitics give arrivals about 8 ps shorter, as sign-off
+extracts with its own via resistances.
+
+8.4.1 Shift mode
+~~~~~~~~~~~~~~~~
+
+The shift mode holds ``scan_en`` at 1 on its port, which reaches the SE pins
+of the 24,362 scan flops and the test enables (SE) of the 247 clock gates
+through a tree of buffers and inverter pairs. OpenSTA passes no clock edge
+through an integrated clock gate whose enable or test enable is held at 1,
+so in a fresh session with the mode file as written 24,531 endpoints behind
+the gates are unclocked and ``check_setup`` fails. Sign-off times them. The
+session that writes the shift files therefore replaces the port's case
+analysis while the mode file is read, as the table below shows. The mode
+file itself is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Mode file
+     - Hand-off shift file
+   * - ``scan_en`` held at 1
+     - On the port
+     - On the SE pin of each scan flop (24,362 ``set_case_analysis`` lines)
+   * - Clock gates' SE pins
+     - 1, through the tree
+     - Not held. Their setup and hold checks are disabled
+       (``set_disable_timing -from CLK -to SE``, 247 gates)
+   * - ``scan_en`` input delay
+     - None, as the port is constant
+     - 0 ps against clk
+   * - Reference registers
+     - Chosen with the gated registers unclocked
+     - Chosen with every register clocked
+
+Each scan flop still sees ``scan_en`` at 1, so every shift path from one
+flop's QN to the next flop's SI is timed as at sign-off, and the clock
+reaches the registers behind each gate through it. The gates' SE checks are
+disabled because the constant disables them at sign-off. The input delay
+lets ``check_setup`` count the port, and it starts no timed path, because
+every load of the port is either held or has its check disabled. Because
+the replacement is made before those procedures run, the shift files name the
+functional mode's reference registers, whereas the mode file as written
+would choose them among the ungated registers alone (248.6 ps in place of
+247.3 ps for clk at SS). The functional files need no replacement, because
+``scan_en`` at 0 leaves the gates to their functional enable.
+``make views-sdc-check-bad-shift`` puts the case analysis back on the port
+of a copy of the SS file, and the fresh session then reports the 24,531
+unconstrained endpoints and fails.
+
+8.4.2 Timing in a fresh session
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each file is read in a fresh session with the netlist and the parasitics
+alone. ``check_setup`` is clean in both modes at every corner on both
+levels. The table below compares the frozen level's worst slacks with
+those of the last whole sign-off, with a tolerance of 10 ps, from the views
+run of 21 December 2026 (``make views-check``, manifest at commit 87c293a
+with the views files not yet committed).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - func setup
+     - func hold
+     - shift setup
+     - shift hold
+   * - SS
+     - 109.4 (107.0)
+     - 13.3 (13.1)
+     - 5,635.8 (5,633.8)
+     - 13.3 (13.1)
+   * - TT
+     - 227.8 (223.5)
+     - 8.3 (7.4)
+     - 5,747.4 (5,745.0)
+     - 8.3 (7.4)
+   * - FF
+     - 282.1 (276.9)
+     - 5.3 (4.0)
+     - 5,808.1 (5,805.0)
+     - 5.3 (4.0)
+
+Sign-off's figure is given in parentheses, and every value is in ps. The
+worst shift setup path runs from ``scan_in[7]`` to the SI pin of
+``g_cluster[3].u_streams.g_context[11].head_slot_q[1]$_DFF_P_``, in both
+sessions. The views check also compares the slack at the SI pin of every
+scan flop with sign-off's slack at the same pin. A shift path between two
+registers may differ by 3% of its data arrival, the share by which
+sign-off's own extraction runs longer, or by 10 ps if that is more. A path
+from a scan input may differ by 10 ps. The table below gives the spread,
+hand-off minus sign-off, over the 24,362 SI pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 32 32 24
+
+   * - Corner
+     - Setup, mean and range
+     - Hold, mean and range
+     - Nearest its tolerance
+   * - SS
+     - +0.9, -2.8 to +9.6
+     - +0.7, -7.3 to +5.6
+     - +9.6 of 15.4 (setup)
+   * - TT
+     - +0.9, -2.5 to +10.5
+     - +0.6, -8.1 to +5.2
+     - +10.5 of 11.4 (setup)
+   * - FF
+     - +0.9, -2.5 to +9.6
+     - +0.6, -6.3 to +5.2
+     - +9.6 of 10.0 (setup)
+
+The path nearest its tolerance is the same at every corner. It runs from
+``u_coalesce.g_f1[1].key_q[17]$_DFF_P_`` to the SI pin of
+``key_q[11]`` through two inverters that drive nets of 17 to 19 fF, and the
+hand-off parasitics make it 6 to 11 ps faster than sign-off's. The D pins
+and the clock gates' enables are compared in the report but not judged.
+They differ by -10.9 to +22.8 ps, the most on long functional paths.
+
+8.5 Pin order file
+------------------
+
+``scripts/write_pin_order.tcl`` writes the pin order from the final database.
+Its header gives the die and core boxes, and each line one pin shape with
+the columns below. Pins are numbered from west to east on the north and
+south edges and from south to north on the east edge. The supply straps are
+listed as area pins from west to east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Column
+     - Content
+   * - ``edge``
+     - ``north``, ``east``, ``south``, ``west`` or ``area``
+   * - ``order``
+     - Position along the edge, from 1
+   * - ``pin``
+     - Port name
+   * - ``layer``
+     - Metal layer of the shape
+   * - ``x``, ``y``
+     - Centre of the shape, in um
+   * - ``x_min`` to ``y_max``
+     - Rectangle of the shape, in um
+
+``make pin-order-check`` runs the floorplan's pin script with its layout
+commands recorded and requires the same pins on each edge, in the same order
+and on the same layers. The 1,553 signal pins of both levels agree (1,232
+north, 196 east, 125 south). ``make pin-order-compare`` compares two pin
+files pin by pin, rectangles included, by default the two levels' files in
+``build/views``, and is the check that the ECO keeps the frozen level's
+pins. The ECO level's file holds the same 1,577 pin shapes as the frozen
+level's, the 24 supply straps included, and differs from it only in the
+name of the database on its first line.
+
+8.6 Checks
+----------
+
+``make views-check`` reads the views back. The LEF's signal pins, the
+netlists' ports, the models' pins and the RTL's ports must be the same 1,553
+ports with the same directions, every switching port must have an arc, and
+the model's port times must lie within the bounds of section 8.3. It also
+compares the LEF with the database, the netlist without physical cells with
+the level's netlist, the GDS with the level's and with the one sign-off
+judged, and it judges the fresh sessions of section 8.4. The items that
+compare with sign-off need the level's whole sign-off. Where it is missing,
+each of them fails as not run and the others are still judged.
+
+The table below gives the verdicts of the views runs of 21 December 2026
+(``make views`` and ``make views-check``, manifests at commit 87c293a with
+the views files not yet committed). The ECO level's views are those of its
+database with SHA-256 ``00bd939f...`` (``MANIFEST``). The frozen level is
+compared with the last whole sign-off. The ECO level was checked first
+without a sign-off, and then against the whole sign-off run of ``pri_eco``
+written to ``build/signoff/pri_eco-dev`` on the same day (verdict FAIL,
+worst setup slack -2.8 ps at SS).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 12 12 24
+
+   * - Level
+     - Compared with
+     - Passed
+     - Failed
+     - Not run
+   * - ``pri``
+     - Last whole sign-off
+     - 54
+     - 0
+     - 0
+   * - ``pri_eco``
+     - No sign-off
+     - 23
+     - 31
+     - 31 (``port_times``, ``sdc_slack``, ``shift_paths``,
+       ``gds/signoff``)
+   * - ``pri_eco``
+     - Whole sign-off run in ``build/signoff/pri_eco-dev``
+     - 53
+     - 1
+     - 0
+
+The one miss is the ECO level's worst functional setup slack at SS, which
+is 13.0 ps in the fresh session against sign-off's -2.8 ps, outside the
+10 ps tolerance. Sign-off's worst path runs from
+``u_coalesce.g_f1[0].key_q[52]$_DFF_P_`` to the D pin of
+``u_coalesce.slot_tag_q[21]$_DFFE_PP_``, whose data arrives at 1,328 ps,
+and the fresh session gives it 13.2 ps. The hand-off parasitics are the ECO's own extraction with the kit update's
+rules, and over the 1,248 endpoints with less than 100 ps of setup slack at
+sign-off they give 7.5 ps more slack on average and up to 16.2 ps more.
+The ECO level's views are therefore optimistic by up to 16 ps against
+sign-off on the long functional paths at SS, and the chip must keep that
+margin or time the block with sign-off's parasitics. The other worst slacks
+lie within 9.7 ps of sign-off's, the shift paths pass at every corner, and
+the port times lie within their bounds.
+
+Each check is seen to fail on a bad input from ``tests/cases``, as the table
+below shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - Bad input
+   * - ``views-check-bad``
+     - LEF copy with ``flt2_data[17]`` renamed
+   * - ``views-check-bad-model``
+     - Models whose FF file holds the SS model
+   * - ``views-check-bad-shift``
+     - Shift-mode slacks at SS with one SI pin's setup slack 50 ps higher
+       and another SI pin's hold slack untimed
+   * - ``views-sdc-check-bad``
+     - Functional SDC without the input delays of ``pcie_rsp_valid``
+   * - ``views-sdc-check-bad-shift``
+     - Shift SDC at SS with ``scan_en`` held at its port
+   * - ``pin-order-check-bad``, ``pin-order-compare-bad``
+     - Pin file with ``rpl1_data[5]`` and ``rpl1_data[6]`` swapped

@@ -601,7 +601,7 @@ module pri_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // Sequencing helpers
+  // Sequencing tasks
   // ---------------------------------------------------------------------------
   task automatic wait_clk(input int count);
     repeat (count) @(posedge clk);
