@@ -336,8 +336,9 @@ low marks a case that a later step of the flow would catch. Checks of the
 ``pri_eco`` level are named as in its sign-off configuration, and the
 project's own checks by their make target.
 
-The table below gives each case with the test or run that covers it. A
-covering run marked planned has not been made yet.
+The table below gives each case with the test or run that covers it. The
+runs are those of ``make signoff`` at commit 87c293a and the records in
+runs/ (Kit-update ECO rounds on the frozen database).
 
 .. list-table::
    :header-rows: 1
@@ -358,7 +359,8 @@ covering run marked planned has not been made yet.
      - The frozen table of ``pri_eco`` holds the ports, pins, pin order and
        outline only. The function, which the kit update leaves as it is,
        is proved by equivalence with the frozen synthesized netlist.
-     - ``pri_eco`` sign-off, frozen and equiv checks (planned)
+     - ``pri_eco`` sign-off, frozen and equiv checks, which pass in make
+       signoff at 87c293a
    * - ECO-2
      - Timing was to be repaired after routing, and parasitics extracted
        before the database was written. The repair cells would then stay
@@ -371,7 +373,7 @@ covering run marked planned has not been made yet.
        connect supplies again, write the database and DEF, and only then
        extract in a separate session. The round repeats on what remains.
      - ``pri_eco`` sign-off, placement, routing, grid and parasitics
-       checks (planned)
+       checks, which pass in make signoff at 87c293a
    * - ECO-3
      - The 33 SLVT sequential cells on the banned list are all x1 or
        larger, so a self-check that allows no banned cell of x1 or more
@@ -386,7 +388,7 @@ covering run marked planned has not been made yet.
        clock gate must fail the zero-banned check.
      - Kit derivation self-check on a list without the SLVT clock gates
        (make kit-bad), and the zero-banned check on the frozen database
-       (make eco-banned-bad), both of which must fail (planned)
+       (make eco-banned-bad), both of which fail as they must, in CI
    * - ECO-4
      - Besides the per-layer values, the flow's RC settings give one
        signal wire and one clock wire value. Scaling only the per-layer
@@ -397,7 +399,7 @@ covering run marked planned has not been made yet.
        the wire values included, and the self-check compares every field
        with the installed file.
      - Kit derivation self-check on an unscaled copy (make kit-bad), which
-       must fail (planned)
+       fails as it must, in CI
    * - ECO-5
      - Counted over the routed and filled database, the fill cells raise
        the 5% base to 7,800 instances or more, and the refill's new fill
@@ -411,7 +413,8 @@ covering run marked planned has not been made yet.
        delay at its load.
      - ECO change count on its bad input (make eco-changes-bad), which
        must fail, and the FF hold histogram before and after the ECO in
-       the ECO's run record (planned)
+       the ECO's run record: no endpoint under 10 ps after the ECO, against
+       78 before
    * - ECO-6
      - Banning FILLERxp5 with the other cells below x1 leaves one-site
        gaps that the refill cannot close.
@@ -419,4 +422,18 @@ covering run marked planned has not been made yet.
      - Fill cells, taps and decaps have no drive strength and no Liberty
        entry, so they are not banned.
      - Statement in the Waddington-PRI Specification, section 11, and
-       ``pri_eco`` sign-off drc check (planned)
+       ``pri_eco`` sign-off drc check, which passes in make signoff at
+       87c293a
+   * - ECO-7
+     - Found by the census of the frozen database, after the review. 13,771
+       instances use one of the functions that have no permitted size, and
+       each becomes two permitted cells. With 9,018 buffers that keep the
+       hold buffers' delay, the replacement alone adds 21% of the logic
+       instances against the limit of 5% added or resized.
+     - high
+     - None within the specification's replacement: the networks alone are
+       12.2% of the base after 196 inverter pairs are dropped. The repair
+       keeps to sizes and buffers on extracted parasitics (1.45% of the
+       base), and the miss stands in signoff/pending with its figure.
+     - make eco-changes in make signoff at 87c293a (21.74%), and the census
+       and ECO round records in runs/

@@ -641,3 +641,108 @@ below shows.
      - Shift SDC at SS with ``scan_en`` held at its port
    * - ``pin-order-check-bad``, ``pin-order-compare-bad``
      - Pin file with ``rpl1_data[5]`` and ``rpl1_data[6]`` swapped
+
+9 Kit update
+============
+
+The kit update bans every cell below x1 and every SLVT sequential cell, and
+raises the wire capacitance of M1 to M7 by 12%. A chip built with the
+updated kit takes ``pri_eco``, the ECO on the frozen database. ``pri`` serves
+only a chip that still uses the installed kit. Both levels have the same
+outline, macros, pins, pin shapes and pin order (``pri_eco`` sign-off's
+frozen check and ``make eco-macros``), the same function (its equivalence
+check against the frozen synthesized netlist) and the same constraints, so
+the chip's floorplan, wiring to the block and SDC do not change with the
+update. ``pri_eco`` holds no banned instance (``make eco-banned``).
+
+9.1 Results at both RC sets
+---------------------------
+
+The table below gives both databases at both RC sets, from the runs named in
+runs/ (Both databases at both RC sets). The SRAM paths and the IR drop rest
+on the macros' typical-only views and on their power from the
+specification, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - Frozen, installed RC
+     - Frozen, updated RC
+     - ECO, updated RC
+     - ECO, installed RC
+   * - Setup func SS / FF
+     - +107.0 / +276.9
+     - +86.4 / +269.3
+     - +12.4 / +243.9
+     - +32.3 / +250.5
+   * - Hold func SS / FF
+     - +13.1 / +4.0
+     - +14.0 / +4.7
+     - +42.6 / +14.2
+     - +41.7 / +14.0
+   * - Setup shift SS / FF
+     - +5633.8 / +5805.0
+     - +5610.4 / +5794.6
+     - +5634.1 / +5798.6
+     - +5653.6 / +5807.7
+   * - Hold shift SS / FF
+     - +13.1 / +4.0
+     - +14.0 / +4.7
+     - +42.6 / +14.2
+     - +41.7 / +14.0
+   * - clk insertion, skew (SS)
+     - 274.4, 44.3
+     - 282.4, 45.5
+     - 282.5, 46.3
+     - 274.4, 45.0
+   * - Static IR drop VDD / VSS
+     - 1.38% / 1.39%
+     - 1.38% / 1.40%
+     - 1.40% / 1.41%
+     - 1.39% / 1.41%
+
+9.2 Clock latency to the port registers
+---------------------------------------
+
+The port budgets count from the mean clock arrival at the block's
+registers. The table below gives the arrival that sign-off counts from at
+each corner, in make signoff at 87c293a, from the block's clock pin. The
+chip's tree should deliver each clock to the block's neighbours this much
+after it reaches the block's pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Level
+     - clk SS
+     - clk TT
+     - clk FF
+     - hclk SS
+     - hclk TT
+     - hclk FF
+   * - ``pri``
+     - 255.1 ps
+     - 199.0 ps
+     - 169.4 ps
+     - 119.6 ps
+     - 89.9 ps
+     - 73.5 ps
+   * - ``pri_eco``
+     - 266.5 ps
+     - 207.5 ps
+     - 176.2 ps
+     - 125.0 ps
+     - 93.5 ps
+     - 75.9 ps
+
+9.3 IR drop share
+-----------------
+
+The block's own static drop at SS is 1.40% VDD, 1.41% VSS on ``pri_eco`` and 1.38% VDD,
+1.39% VSS on ``pri``, from its M9 pins, against the 3% limit that the block
+must keep. The chip's grid adds its own drop before those pins, so the
+chip's budget must leave the block its measured share, with margin, and
+give the rest to its grid.

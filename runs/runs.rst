@@ -66,12 +66,69 @@ record of each run that decided something is named in the last column.
      - 0
      - 15790
      - Whole recorded sign-off from a clean checkout
+   * - 5
+     - working tree before 8841470
+     - ECO run A, second round, fill, parasitics
+     - +42.8
+     - 0
+     - +10.4 (FF)
+     - 6 edges
+     - 0
+     - 20511
+     - Kit-update ECO rounds on the frozen database
+   * - 6
+     - working tree before 69cd67b
+     - ECO run B, second round, fill, parasitics
+     - -8.1
+     - -101.7
+     - +14.7 (FF)
+     - 18 edges
+     - 0
+     - 20327
+     - Kit-update ECO rounds on the frozen database
+   * - 7
+     - 69cd67b
+     - make eco (runs C and D), whole sign-off of pri_eco
+     - -2.8 (sign-off; flow +13.0)
+     - -7.5
+     - +14.2 (FF)
+     - 4 edges
+     - 0
+     - 20170
+     - Kit-update ECO rounds on the frozen database
+   * - 8
+     - 87c293a
+     - ECO run F, second round aimed at 35 ps, sign-off slack check
+     - +12.4 (sign-off; flow +25.6)
+     - 0
+     - +14.2 (FF)
+     - 12 edges
+     - 0
+     - 20330
+     - Kit-update ECO rounds on the frozen database
+   * - 9
+     - 87c293a
+     - make signoff from a clean checkout, both levels: pri and pri_eco to GDS, whole sign-off of each
+     - +107.0 / +12.4
+     - 0
+     - +4.0 / +14.2 (FF)
+     - 0 / 4 to 12 edges
+     - 0
+     - 15790 / 20171
+     - Sign-off of both levels from a clean checkout
 
 Rows 1 to 3 give the flow's own timing read; row 4 gives sign-off's figures
-of the same layout as row 3. Its cell area is sign-off's cell_area_um2; the
+of the same layout as row 3. Rows 5 to 8 are runs of the kit-update ECO on
+the frozen database of row 4, timed with the updated extraction rules; their
+overflow is the global route's count of overflowing edges before the
+detailed router, which closed every one of them with no violation, and
+their cell area is the flow's design area less the macros (sign-off's
+cell_area_um2 in row 7). Row 9 gives both levels as pri / pri_eco, from
+sign-off. Its cell area is sign-off's cell_area_um2; the
 flow's design area less the macros gives 15949 um2, as in row 3. Which cells
 make the 159 um2 between the two counts was not looked into.
 
 runs/signoff.csv is generated: the whole sign-off run of ``make signoff``
 writes it (``signoff run signoff/pri.toml --record``), and the sign-off
-record check compares later runs with it. It was written by run 4.
+record check compares later runs with it. Its pri rows were written by run 4 and written again, unchanged, by run 9,
+which added the pri_eco rows.
