@@ -17,8 +17,6 @@ VIEWS_DB        = $(VIEWS_SOURCE)/5_3_fill.odb
 VIEWS_DEF       = $(VIEWS_SOURCE)/5_3_fill.def
 VIEWS_GDS       = $(VIEWS_SOURCE)/6_final.gds
 VIEWS_VERILOG   = $(VIEWS_SOURCE)/5_3_fill.v
-VIEWS_SPEF_SLOW = $(VIEWS_SOURCE)/6_final_slow.spef
-VIEWS_SPEF_FAST = $(VIEWS_SOURCE)/6_final_fast.spef
 VIEWS_RC_RULES  = $(PLATFORM_DIR)/rcx_patterns.rules
 VIEWS_SET_RC    = $(PLATFORM_DIR)/setRC.tcl
 VIEWS_CONFIG    = signoff/pri.toml
@@ -28,8 +26,6 @@ VIEWS_DB        = $(VIEWS_SOURCE)/eco_final.odb
 VIEWS_DEF       = $(VIEWS_SOURCE)/eco_final.def
 VIEWS_GDS       = $(VIEWS_SOURCE)/eco_final.gds
 VIEWS_VERILOG   = $(VIEWS_SOURCE)/eco_final.v
-VIEWS_SPEF_SLOW = $(VIEWS_SOURCE)/eco_final_slow.spef
-VIEWS_SPEF_FAST = $(VIEWS_SOURCE)/eco_final_fast.spef
 VIEWS_RC_RULES  = build/kit/rcx_patterns.rules
 VIEWS_SET_RC    = build/kit/setRC.tcl
 VIEWS_CONFIG    = signoff/pri_eco.toml
@@ -44,11 +40,8 @@ VIEWS_DIR      ?= $(VIEWS_ROOT)/$(VIEWS_LEVEL)
 VIEWS_CORNERS   = SS TT FF
 VIEWS_MODES     = func shift
 
-# Each level is extracted with one set of rules, so TT reads the slow file,
-# whose values are the fast file's too, with the TT libraries.
-VIEWS_SPEF_SS   = $(VIEWS_SPEF_SLOW)
-VIEWS_SPEF_TT   = $(VIEWS_SPEF_SLOW)
-VIEWS_SPEF_FF   = $(VIEWS_SPEF_FAST)
+# Each level has one set of extraction rules, so one extraction serves the
+# three corners, each with its own libraries.
 
 # The level's files are named by their absolute paths, which no rule of the
 # flow builds, so that a views target never rebuilds or restamps a level.
@@ -97,8 +90,14 @@ $(VIEWS_DIR)/pins/pri_pins.tsv: $(call views_input,$(VIEWS_DB)) scripts/write_pi
 # ---------------------------------------------------------------------------
 # Parasitics, constraints and timing models, one corner a session
 # ---------------------------------------------------------------------------
+$(VIEWS_DIR)/work/extracted.spef: $(call views_input,$(VIEWS_DEF)) $(call views_input,$(VIEWS_RC_RULES)) \
+                                  $(call views_input,$(VIEWS_SET_RC)) flow/7_0_extract.tcl $(FLOW_COMMON)
+	$(call views_run,$(VIEWS_ENV) VIEWS_DEF=$(call views_input,$(VIEWS_DEF)) \
+	  VIEWS_RC_RULES=$(call views_input,$(VIEWS_RC_RULES)) VIEWS_SET_RC=$(call views_input,$(VIEWS_SET_RC)) \
+	  $(RUN_OPENROAD) flow/7_0_extract.tcl,7_0_extract)
+
 define views_corner
-$(VIEWS_DIR)/spef/pri_$(1).spef: $(call views_input,$(VIEWS_SPEF_$(1)))
+$(VIEWS_DIR)/spef/pri_$(1).spef: $(VIEWS_DIR)/work/extracted.spef
 	@mkdir -p $$(dir $$@)
 	cp $$< $$@
 
@@ -140,10 +139,10 @@ $(VIEWS_DIR)/MANIFEST: $(VIEWS_FILES)
 	  echo "database   $(VIEWS_DB)"; \
 	  echo "def        $(VIEWS_DEF)"; \
 	  echo "rc rules   $(VIEWS_RC_RULES)"; \
-	  echo "placement  $(VIEWS_SET_RC)"; \
+	  echo "rc script  $(VIEWS_SET_RC)"; \
 	  echo "commit     $$(git rev-parse --short HEAD)$$(test -z "$$(git status --porcelain -- flow scripts constraints tests)" || echo ', with uncommitted changes in flow, scripts, constraints or tests')"; \
 	  echo; echo "sources"; \
-	  cd $(CURDIR) && sha256sum $(VIEWS_DB) $(VIEWS_DEF) $(VIEWS_GDS) $(VIEWS_VERILOG) $(VIEWS_SPEF_SLOW) $(VIEWS_SPEF_FAST) $(VIEWS_RC_RULES); \
+	  cd $(CURDIR) && sha256sum $(VIEWS_DB) $(VIEWS_DEF) $(VIEWS_GDS) $(VIEWS_VERILOG) $(VIEWS_RC_RULES) $(VIEWS_SET_RC); \
 	  echo; echo "views"; \
 	  cd $(VIEWS_DIR) && sha256sum $(patsubst $(VIEWS_DIR)/%,%,$(VIEWS_FILES)); \
 	} > $@.new
