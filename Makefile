@@ -12,8 +12,9 @@ include flow/flow.mk
 
 SIGNOFF_CONFIG  = signoff/pri.toml
 SIGNOFF_JOBS   ?= 8
+SIGNOFF_FLAGS  ?= --record
 
-.PHONY: help test bench mutants early signoff scan-shift scan-shift-bad xcheck xcheck-bad \
+.PHONY: help test bench mutants early signoff release scan-shift scan-shift-bad xcheck xcheck-bad \
         xcheck-netlist
 
 help:
@@ -25,6 +26,7 @@ help:
 	@echo "make xcheck    no unknown control output after reset, on the RTL (xcheck-netlist on SIM_NETLIST)"
 	@echo "make eco       the kit-update ECO on the frozen layout, under build/pri_eco"
 	@echo "make signoff   both levels from a clean checkout to GDS, their own checks, then the whole sign-off of each"
+	@echo "make release   make signoff with the release bars, then the hand-off views of both levels and their checks"
 
 # ---------------------------------------------------------------------------
 # Landing checks
@@ -59,9 +61,27 @@ signoff: gds spef eco-gds eco-final
 	for check in $(OWN_CHECKS_PRI); do run $$(echo $$check | tr - _) $(MAKE) $$check; done; \
 	run scan_shift $(MAKE) scan-shift xcheck-netlist SIM_NETLIST=$(BUILD_DIR)/5_3_fill.v; \
 	for check in $(OWN_CHECKS_ECO); do run $$(echo $$check | tr - _) $(MAKE) $$check; done; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff/pri || status=1; \
-	signoff run signoff/pri_eco.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/pri_eco || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/pri || status=1; \
+	signoff run signoff/pri_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/pri_eco || status=1; \
 	echo "make signoff: exit $$status"; exit $$status
+
+# Release: the same run with the release bars, under which an open item of
+# sign-off fails, then the hand-off views of both levels, their checks
+# against this sign-off and the pin order of the two levels compared. A
+# failing views check is treated as an own check: listed under its key in
+# signoff/pending, it is reported and does not fail the target.
+release:
+	@status=0; \
+	run() { key=$$1; shift; "$$@" && return 0; \
+	  if grep -q "^$$key " signoff/pending; then echo "make release: $$key fails, listed in signoff/pending"; \
+	  else status=1; fi; }; \
+	$(MAKE) signoff SIGNOFF_FLAGS="--release --record" || status=1; \
+	for level in pri pri_eco; do \
+	  $(MAKE) -j4 views VIEWS_LEVEL=$$level || status=1; \
+	  run views_check_$$level $(MAKE) -j4 views-check VIEWS_LEVEL=$$level; \
+	done; \
+	$(MAKE) pin-order-compare || status=1; \
+	echo "make release: exit $$status"; exit $$status
 
 early: $(BUILD_DIR)/3_3_detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_3_detail_place.def -j $(SIGNOFF_JOBS) --out build/signoff/early

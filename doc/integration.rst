@@ -658,10 +658,11 @@ update. ``pri_eco`` holds no banned instance (``make eco-banned``).
 9.1 Results at both RC sets
 ---------------------------
 
-The table below gives both databases at both RC sets, from the runs named in
-runs/ (Both databases at both RC sets). The SRAM paths and the IR drop rest
-on the macros' typical-only views and on their power from the
-specification, so they are estimates.
+The table below gives both databases at both RC sets. Each column comes
+from the run named in its last row (runs/, Both databases at both RC sets).
+Setup and hold are in ps. The SRAM paths and the IR drop rest on the
+macros' typical-only views and on their power from the specification, so
+they are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -702,6 +703,19 @@ specification, so they are estimates.
      - 1.38% / 1.40%
      - 1.40% / 1.41%
      - 1.39% / 1.41%
+   * - Run
+     - ``make signoff`` at 87c293a, sign-off of ``pri``
+     - ``signoff run signoff/pri.toml -D rcx=...`` at e73fec5, timing, power
+       and ir only
+     - ``make signoff`` at 87c293a, sign-off of ``pri_eco``
+     - ``signoff run signoff/pri_eco.toml -D rcx=...`` on the layout of
+       87c293a, timing, power and ir only
+
+The two partial runs ended at their time-out after the ir check, so their
+clocks, sdc and exceptions checks did not finish. Their slacks are read from
+the timing reports that sign-off wrote, and clk insertion and skew at the
+other RC set come from the project's clock report on the flow's extraction
+(``make eco-rc-table``).
 
 9.2 Clock latency to the port registers
 ---------------------------------------
@@ -741,8 +755,94 @@ after it reaches the block's pin.
 9.3 IR drop share
 -----------------
 
-The block's own static drop at SS is 1.40% VDD, 1.41% VSS on ``pri_eco`` and 1.38% VDD,
-1.39% VSS on ``pri``, from its M9 pins, against the 3% limit that the block
-must keep. The chip's grid adds its own drop before those pins, so the
-chip's budget must leave the block its measured share, with margin, and
-give the rest to its grid.
+The static IR limit is 3% of the supply on each rail, and the chip's grid
+and the block's own grid share it, since their drops add. Sign-off feeds
+each rail over the whole length of its 12 M9 straps, so the block's figure
+is its drop from the M9 pins to the cells. The table below gives the share
+that the block uses at SS and the part that is left to the chip's grid up
+to the M9 pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Level
+     - Rail
+     - Block's drop
+     - Left to the chip's grid
+   * - ``pri_eco``
+     - VDD
+     - 1.40% (8.8 mV)
+     - 1.60% (10.1 mV)
+   * - ``pri_eco``
+     - VSS
+     - 1.41% (8.9 mV)
+     - 1.59% (10.0 mV)
+   * - ``pri``
+     - VDD
+     - 1.38% (8.7 mV)
+     - 1.62% (10.2 mV)
+   * - ``pri``
+     - VSS
+     - 1.39% (8.8 mV)
+     - 1.61% (10.1 mV)
+
+The figures come from ``make signoff`` at 87c293a and rest on the SRAM
+power of the specification, so they are estimates. The chip's grid
+analysis must include the block's M9 straps from its own connections to
+them, because the block's figure assumes that every point of a strap is at
+the supply. M9 is thin in this kit, so the drop along a strap between two
+chip connections can be a large part of the remainder, and the chip should
+connect to each strap at several points along its 183.6 um.
+
+10 Reset and scan connections
+=============================
+
+The table below gives how the chip connects the reset and test ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Port
+     - Connection
+   * - ``rst_n``
+     - The clk domain's reset, asynchronous, synchronized inside the block
+       by two stages. Timed against ``clk`` by a bound of one period only
+   * - ``hrst_n``
+     - The AHB-Lite reset, synchronous to ``hclk`` at the block's pin
+   * - ``scan_en``
+     - Shared by all 17 chains and the clock gates' test enables. Held at 0
+       in functional operation
+   * - ``scan_in[16:0]``, ``scan_out[16:0]``
+     - Chain k from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 15 on
+       ``clk``, chain 16 on ``hclk``. Each chain inverts its data
+
+During shift both clocks run at 100 MHz with ``scan_en`` at 1, and no
+chain crosses between the two clock domains.
+
+11 Known limits
+===============
+
+The list below gives what the results rest on and what sign-off left out.
+
+* The SRAM macros have typical-only timing views. Their paths are timed at
+  every corner on that view with a 10% cell-delay derate, so the SRAM path
+  slacks are estimates.
+* The SRAM power is the specification's 4 mW for each 256x128 macro and
+  2 mW for the 256x64 macro, so the power and IR figures are estimates.
+* The DRC deck judges a sample of the die's windows, not all of them.
+* The kit has no LVS deck. The lvs check traces the layout's connectivity
+  against the netlist.
+* Equivalence is proved with ``scan_en`` at 0, so the scan muxes are
+  checked by the scan shift simulation of every chain, not by the proof.
+* The timing models' input setup times at SS lie up to 73.4 ps below
+  sign-off's port paths, past the views check's bound on three ports of the
+  two levels (section 8.6). The models leave out the derates and the
+  external drivers, so the chip must apply its own.
+* The timing models hold the late clock-to-output only, so a hold check at
+  a receiving register is optimistic by the block's early to late spread.
+* ``pri_eco`` adds and resizes 21.74% of the frozen database's logic
+  instances, against the specification's 5%. The cells that replace the
+  banned functions alone add 12.2%, so the design is not signed off on
+  that item.
