@@ -437,3 +437,17 @@ runs/ (Kit-update ECO rounds on the frozen database).
        base), and the miss stands in signoff/pending with its figure.
      - make eco-changes in make signoff at 87c293a (21.74%), and the census
        and ECO round records in runs/
+   * - ECO-8
+     - Found by the views check on the final ECO database, after the
+       review. The technology LEF gives the cut layers no resistance, so
+       the layout flow's and the ECO's extraction leave every via at zero
+       ohms. The ECO's worst setup slack at SS read 13.2 ps better there
+       than at sign-off, which is why its second repair round aimed 35 ps
+       past the limit.
+     - medium
+     - The hand-off views extract with the kit's via resistances on the cut
+       layers, and their SPEF equals sign-off's. The layout flow's and the
+       ECO's own extraction are unchanged, so that both databases rebuild
+       exactly; a later ECO round should extract with the via resistances.
+     - Views check of both levels against make signoff at 87c293a: every
+       worst slack and SI-pin slack within 0.1 ps of sign-off's

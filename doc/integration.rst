@@ -193,13 +193,12 @@ level's views are read from.
    * - Netlist
      - ``build/pri/5_3_fill.v``
      - ``build/pri_eco/eco_final.v``
-   * - Parasitics
-     - ``build/pri/6_final_{slow,fast}.spef``
-     - ``build/pri_eco/eco_final_{slow,fast}.spef``
    * - Extraction rules
      - The kit's ``rcx_patterns.rules``
-     - ``build/kit/rcx_patterns.rules``, placement RC
-       ``build/kit/setRC.tcl``
+     - ``build/kit/rcx_patterns.rules``
+   * - Via resistances
+     - The kit's ``setRC.tcl``
+     - ``build/kit/setRC.tcl``, whose via values are the kit's
 
 8.1 Rebuilding the views
 ------------------------
@@ -215,9 +214,10 @@ where ``make signoff`` writes it, unless ``VIEWS_SIGNOFF`` names another::
 The level folders ``build/pri`` and ``build/pri_eco`` belong to the layout
 flow and the ECO, so the views never write there. The rules name the
 level's files by their absolute paths, which no rule of the flow builds, so
-making the views never reruns or restamps a layout stage. The layout tool reads the database once for the abstract, the
-netlists and the supply pins (``flow/7_1_views.tcl``) and once for the pin
-order. Every timing session runs in OpenROAD with one corner loaded: one a
+making the views never reruns or restamps a layout stage. The layout tool
+reads the database once for the abstract, the netlists and the supply pins
+(``flow/7_1_views.tcl``) and once for the pin order. One OpenROAD session
+extracts the final DEF (``flow/7_0_extract.tcl``). Every timing session runs in OpenROAD with one corner loaded: one a
 mode and corner for the constraints (``flow/7_2_sdc.tcl``) and one a corner
 for the timing model (``flow/7_3_liberty.tcl``). ``MANIFEST`` in the views
 folder gives the level, the commit and the SHA-256 of every source and
@@ -259,18 +259,22 @@ The table below lists the views of one level.
 The layout tool's abstract already carries the M9 supply straps. The views
 script keeps its blockages on the routing layers only, so the implant layers
 and M9 are dropped, and it compares each supply strap with the database.
-M8 stays blocked because it carries the block's power mesh. Each level is
-extracted with one set of rules (the kit's for ``pri``, the kit update's for
-``pri_eco``), so its slow and fast parasitics hold the same values and
-differ only in their date line. The TT model and SPEF therefore use that one
-extraction with the TT libraries. The ECO level's models are thus written
-from the ECO's own extraction at the updated RC.
+M8 stays blocked because it carries the block's power mesh.
 
-The hand-off GDS equals the level's file. Its SHA-256 differs from the one
-in the report of the last whole sign-off, the repeat at commit 87e02cc in
-the run record Whole recorded sign-off from a clean checkout, because a GDS stream holds the
-time it was written. The views check compares the two streams byte by byte,
-and all 2,760 differing bytes lie in the library and structure dates.
+Each level is extracted once from its final DEF with its own rules (the
+kit's for ``pri``, the kit update's for ``pri_eco``), and the three SPEF
+files hold that one extraction, each read with its corner's libraries. The
+technology LEF gives the cut layers no resistance, so the session first puts
+the via resistances of the kit's RC script on them (17.2 ohm on V1 to V3,
+11.8 ohm on V4 and V5, 8.2 ohm on V6 and V7, 6.3 ohm on V8). The parasitics
+that the layout flow and the ECO write for their own timing leave every via
+at zero ohms, so they are not handed off. The hand-off SPEF of each level
+equals the parasitics that sign-off extracted from the same database, apart
+from the header (views run of 21 December 2026, section 8.6). The ECO
+level's models are thus written at the updated RC.
+
+The hand-off GDS equals the level's file, and the views check compares its
+SHA-256 with the stream that the level's whole sign-off judged.
 
 8.3 Timing models
 -----------------
@@ -298,43 +302,65 @@ against ``clk``, but the chip must keep the mode files' bound on it instead,
 one ``clk`` period with the clock latency ignored and no hold check.
 
 The table below compares the models' port times with the port paths of the
-last whole sign-off, with its clock uncertainty taken off. An input's time
-is read from the worst path that sign-off lists at each register the input
-reaches. Each figure is
-the model's time minus sign-off's, in ps, from the frozen level's views run
-of 21 December 2026 (``make views-check``, manifest at commit e73fec5).
+level's whole sign-off, with its clock uncertainty taken off. An input's
+time is read from the worst path that sign-off lists at each register the
+input reaches. Each figure is the model's time minus sign-off's, in ps,
+from the views run of 21 December 2026 (section 8.6).
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 28 28 28
+   :widths: 12 10 26 26 26
 
-   * - Corner
+   * - Level
+     - Corner
      - Input setup, 670 ports
-     - Input hold, 700 to 702 ports
+     - Input hold, 700 to 706 ports
      - Clock to output, 702 ports
-   * - SS
-     - -32.5 mean, -61.4 to +32.5
-     - -51.6 mean, -60.2 to -25.7
-     - -20.2 mean, -31.3 to -17.1
-   * - TT
-     - -22.3 mean, -39.3 to +20.9
-     - -41.5 mean, -47.4 to -18.2
-     - -16.2 mean, -27.3 to -11.9
-   * - FF
-     - -16.9 mean, -28.2 to +8.9
-     - -36.8 mean, -41.9 to -15.3
-     - -13.6 mean, -25.0 to -7.9
+   * - ``pri``
+     - SS
+     - -39.5 mean, -67.5 to +34.5
+     - -44.1 mean, -51.0 to -23.7
+     - -11.9 mean, -20.2 to -9.5
+   * - ``pri``
+     - TT
+     - -29.2 mean, -46.2 to +23.4
+     - -33.4 mean, -37.9 to -17.8
+     - -7.6 mean, -16.1 to -5.8
+   * - ``pri``
+     - FF
+     - -24.4 mean, -35.6 to +11.9
+     - -28.0 mean, -31.2 to -14.7
+     - -4.4 mean, -13.7 to -3.0
+   * - ``pri_eco``
+     - SS
+     - -43.8 mean, -73.4 to +25.4
+     - -46.5 mean, -54.4 to +0.4
+     - -11.6 mean, -21.0 to -9.0
+   * - ``pri_eco``
+     - TT
+     - -32.3 mean, -48.7 to +24.7
+     - -35.0 mean, -40.1 to -2.7
+     - -7.3 mean, -17.1 to -5.4
+   * - ``pri_eco``
+     - FF
+     - -25.8 mean, -36.7 to +16.9
+     - -28.4 mean, -32.0 to -4.3
+     - -5.1 mean, -15.3 to -3.6
 
 The models lie below sign-off because sign-off derates every cell and net
-delay by 5%, counts the external drivers and extracts its own parasitics,
-whose clock arrivals are about 3% longer. The views check therefore allows
-the model to lie below sign-off by 13% of the port clock's arrival (5% for
-each of the two clock paths and 3% for the parasitics), 5% of the port's own
-path and 25 ps for the drivers, and above it by 25 ps. The
-one input above that, ``hrst_n`` at +32.5 ps at SS, has its worst path to a
-register whose own worst path starts at another port, so sign-off's list
-does not show it. Its setup slack there is 1,564.3 ps with the stand-alone
-constraints, against 1,629.5 ps on sign-off's listed path.
+delay by 5% and counts the external drivers, which the models leave out.
+The views check allows the model to lie below sign-off by 13% of the port
+clock's arrival, 5% of the port's own path and 25 ps for the drivers, and
+above it by 25 ps. The 13% was set as 5% for each of the two clock paths
+and 3% for the parasitics, when the hand-off parasitics left the vias at
+zero ohms. The parasitics now equal sign-off's, so that 3% no longer stands
+for a difference, and the input setup times at SS of three ports lie past
+the bound: ``scan_in[13]`` of ``pri`` by 0.3 ps, and ``flt1_data[107]`` and
+``scan_in[13]`` of ``pri_eco`` by 5.2 and 4.2 ps. These stand as misses of
+the views check, and the bound has not been derived again. The one input
+above sign-off by more than 25 ps, ``hrst_n`` (+34.5 ps on ``pri`` at SS),
+has its worst path to a register whose own worst path starts at another
+port, so sign-off's list does not show it.
 
 8.4 Stand-alone constraints
 ---------------------------
@@ -351,51 +377,72 @@ their delays against the clock alone. The functional files differ from the
 mode file in the resolved reference registers only. The shift files also
 move the case analysis of ``scan_en`` off the clock gates (section 8.4.1).
 
-The table below gives the registers that were resolved for the frozen level,
-with their clock arrival midway between early and late. Both modes name the
-same register at each corner, as sign-off's modes do.
+The table below gives the registers that were resolved for each level.
+Both modes name the same register at each corner, and each is the register
+that sign-off's own modes name, as the hand-off parasitics equal sign-off's.
+Their clock arrivals are those of section 9.2.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 10 60 20
+   :widths: 12 10 10 68
 
-   * - Corner
+   * - Level
+     - Corner
      - Clock
      - Reference register
-     - Arrival
-   * - SS
+   * - ``pri``
+     - SS
      - clk
-     - ``g_cluster[2].g_pair[1].u_queue.free_map_q[235]$_SDFF_PP1_``
-     - 247.3 ps
-   * - SS
-     - hclk
-     - ``u_csr.u_config_ack_sync.stage1$_DFF_P_``
-     - 118.0 ps
-   * - TT
-     - clk
-     - ``g_cluster[2].u_streams.g_context[14].last_code_q[2]$_SDFFE_PP0P_``
-     - 191.1 ps
-   * - TT
-     - hclk
-     - ``u_csr.ahb_hrdata[1]$_SDFFE_PP0P_``
-     - 88.3 ps
-   * - FF
-     - clk
-     - ``g_cluster[0].u_intake.g_entry[1].data_q[159]$_DFF_P_``
-     - 160.9 ps
-   * - FF
+     - ``u_coalesce.g_entry[15].key_q[1]$_DFF_P_``
+   * - ``pri``
+     - SS
      - hclk
      - ``u_csr.u_core_in_reset_sync.stage2$_DFF_P_``
-     - 71.7 ps
+   * - ``pri``
+     - TT
+     - clk
+     - ``g_cluster[2].u_sequencer.read_entry_q[19]$_DFF_P_``
+   * - ``pri``
+     - TT
+     - hclk
+     - ``u_csr.u_mirror_ack_sync.stage2$_DFF_P_``
+   * - ``pri``
+     - FF
+     - clk
+     - ``g_cluster[3].u_sequencer.read_entry_q[36]$_DFF_P_``
+   * - ``pri``
+     - FF
+     - hclk
+     - ``u_csr.mirror_status[17]$_SDFF_PP0_``
+   * - ``pri_eco``
+     - SS
+     - clk
+     - ``g_cluster[0].u_streams.g_context[13].second_slot_q[6]$_SDFFE_PP0P_``
+   * - ``pri_eco``
+     - SS
+     - hclk
+     - ``u_csr.mirror_status[11]$_SDFF_PP0_``
+   * - ``pri_eco``
+     - TT
+     - clk
+     - ``g_cluster[0].g_pair[0].u_queue.free_map_q[28]$_SDFF_PP1_``
+   * - ``pri_eco``
+     - TT
+     - hclk
+     - ``u_csr.mirror_status[11]$_SDFF_PP0_``
+   * - ``pri_eco``
+     - FF
+     - clk
+     - ``g_cluster[2].g_pair[0].u_queue.free_map_q[187]$_SDFF_PP1_``
+   * - ``pri_eco``
+     - FF
+     - hclk
+     - ``u_csr.mirror_status[6]$_SDFF_PP0_``
 
 The register differs with corner and level, so there is one file for each
 mode and corner. A delay counted from the clock's ideal edge instead is the
-budget plus the arrival, for example 460 + 247.3 = 707.3 ps for a cluster
-input at SS. With sign-off's own parasitics the same session names
-sign-off's registers at SS (``u_coalesce.g_entry[15].key_q[1]$_DFF_P_`` at
-255.1 ps and ``u_csr.u_core_in_reset_sync.stage2$_DFF_P_`` at 119.6 ps).
-The hand-off parasitics give arrivals about 8 ps shorter, as sign-off
-extracts with its own via resistances.
+budget plus the arrival, for example 460 + 266.5 = 726.5 ps for a cluster
+input of ``pri_eco`` at SS.
 
 8.4.1 Shift mode
 ~~~~~~~~~~~~~~~~
@@ -439,8 +486,7 @@ lets ``check_setup`` count the port, and it starts no timed path, because
 every load of the port is either held or has its check disabled. Because
 the replacement is made before those procedures run, the shift files name the
 functional mode's reference registers, whereas the mode file as written
-would choose them among the ungated registers alone (248.6 ps in place of
-247.3 ps for clk at SS). The functional files need no replacement, because
+would choose them among the ungated registers alone. The functional files need no replacement, because
 ``scan_en`` at 0 leaves the gates to their functional enable.
 ``make views-sdc-check-bad-shift`` puts the case analysis back on the port
 of a copy of the SS file, and the fresh session then reports the 24,531
@@ -451,73 +497,63 @@ unconstrained endpoints and fails.
 
 Each file is read in a fresh session with the netlist and the parasitics
 alone. ``check_setup`` is clean in both modes at every corner on both
-levels. The table below compares the frozen level's worst slacks with
-those of the last whole sign-off, with a tolerance of 10 ps, from the views
-run of 21 December 2026 (``make views-check``, manifest at commit 87c293a
-with the views files not yet committed).
+levels. The table below gives the worst slacks in ps, from the views run of
+21 December 2026 (section 8.6). Each equals the worst slack of the level's
+whole sign-off within 0.1 ps, against the check's tolerance of 10 ps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 21 21 21 21
+   :widths: 12 10 19 19 21 19
 
-   * - Corner
+   * - Level
+     - Corner
      - func setup
      - func hold
      - shift setup
      - shift hold
-   * - SS
-     - 109.4 (107.0)
-     - 13.3 (13.1)
-     - 5,635.8 (5,633.8)
-     - 13.3 (13.1)
-   * - TT
-     - 227.8 (223.5)
-     - 8.3 (7.4)
-     - 5,747.4 (5,745.0)
-     - 8.3 (7.4)
-   * - FF
-     - 282.1 (276.9)
-     - 5.3 (4.0)
-     - 5,808.1 (5,805.0)
-     - 5.3 (4.0)
+   * - ``pri``
+     - SS
+     - 107.0
+     - 13.1
+     - 5,633.8
+     - 13.1
+   * - ``pri``
+     - TT
+     - 223.5
+     - 7.4
+     - 5,745.0
+     - 7.4
+   * - ``pri``
+     - FF
+     - 276.9
+     - 4.0
+     - 5,805.0
+     - 4.0
+   * - ``pri_eco``
+     - SS
+     - 12.4
+     - 42.6
+     - 5,634.1
+     - 42.6
+   * - ``pri_eco``
+     - TT
+     - 178.3
+     - 26.2
+     - 5,741.0
+     - 26.2
+   * - ``pri_eco``
+     - FF
+     - 243.9
+     - 14.2
+     - 5,798.6
+     - 14.2
 
-Sign-off's figure is given in parentheses, and every value is in ps. The
-worst shift setup path runs from ``scan_in[7]`` to the SI pin of
-``g_cluster[3].u_streams.g_context[11].head_slot_q[1]$_DFF_P_``, in both
-sessions. The views check also compares the slack at the SI pin of every
-scan flop with sign-off's slack at the same pin. A shift path between two
-registers may differ by 3% of its data arrival, the share by which
-sign-off's own extraction runs longer, or by 10 ps if that is more. A path
-from a scan input may differ by 10 ps. The table below gives the spread,
-hand-off minus sign-off, over the 24,362 SI pins.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 32 32 24
-
-   * - Corner
-     - Setup, mean and range
-     - Hold, mean and range
-     - Nearest its tolerance
-   * - SS
-     - +0.9, -2.8 to +9.6
-     - +0.7, -7.3 to +5.6
-     - +9.6 of 15.4 (setup)
-   * - TT
-     - +0.9, -2.5 to +10.5
-     - +0.6, -8.1 to +5.2
-     - +10.5 of 11.4 (setup)
-   * - FF
-     - +0.9, -2.5 to +9.6
-     - +0.6, -6.3 to +5.2
-     - +9.6 of 10.0 (setup)
-
-The path nearest its tolerance is the same at every corner. It runs from
-``u_coalesce.g_f1[1].key_q[17]$_DFF_P_`` to the SI pin of
-``key_q[11]`` through two inverters that drive nets of 17 to 19 fF, and the
-hand-off parasitics make it 6 to 11 ps faster than sign-off's. The D pins
-and the clock gates' enables are compared in the report but not judged.
-They differ by -10.9 to +22.8 ps, the most on long functional paths.
+The views check also compares the slack at the SI pin of every scan flop
+with sign-off's slack at the same pin. A shift path between two registers
+may differ by 3% of its data arrival or by 10 ps if that is more, and a
+path from a scan input by 10 ps. At all 24,362 SI pins, and at the other
+endpoints, which are compared but not judged, the fresh session's setup and
+hold slacks lie within 0.1 ps of sign-off's at every corner on both levels.
 
 8.5 Pin order file
 ------------------
@@ -570,54 +606,39 @@ judged, and it judges the fresh sessions of section 8.4. The items that
 compare with sign-off need the level's whole sign-off. Where it is missing,
 each of them fails as not run and the others are still judged.
 
-The table below gives the verdicts of the views runs of 21 December 2026
-(``make views`` and ``make views-check``, manifests at commit 87c293a with
-the views files not yet committed). The ECO level's views are those of its
-database with SHA-256 ``00bd939f...`` (``MANIFEST``). The frozen level is
-compared with the last whole sign-off. The ECO level was checked first
-without a sign-off, and then against the whole sign-off run of ``pri_eco``
-written to ``build/signoff/pri_eco-dev`` on the same day (verdict FAIL,
-worst setup slack -2.8 ps at SS).
+The table below gives the verdicts of the views run of 21 December 2026,
+``make views`` and ``make views-check`` with the views scripts of commit
+9d0cb04 on the databases of ``make signoff`` at 87c293a, each level
+compared with that run's whole sign-off of it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 38 12 12 24
+   :widths: 16 14 14 56
 
    * - Level
-     - Compared with
      - Passed
      - Failed
-     - Not run
+     - Failed item
    * - ``pri``
-     - Last whole sign-off
-     - 54
-     - 0
-     - 0
-   * - ``pri_eco``
-     - No sign-off
-     - 23
-     - 31
-     - 31 (``port_times``, ``sdc_slack``, ``shift_paths``,
-       ``gds/signoff``)
-   * - ``pri_eco``
-     - Whole sign-off run in ``build/signoff/pri_eco-dev``
      - 53
      - 1
-     - 0
+     - ``port_times/SS/setup``: ``scan_in[13]`` at -66.9 ps against its
+       bound of -66.6 ps
+   * - ``pri_eco``
+     - 53
+     - 1
+     - ``port_times/SS/setup``: ``flt1_data[107]`` at -73.4 ps and
+       ``scan_in[13]`` at -72.4 ps, against -68.2 ps
 
-The one miss is the ECO level's worst functional setup slack at SS, which
-is 13.0 ps in the fresh session against sign-off's -2.8 ps, outside the
-10 ps tolerance. Sign-off's worst path runs from
-``u_coalesce.g_f1[0].key_q[52]$_DFF_P_`` to the D pin of
-``u_coalesce.slot_tag_q[21]$_DFFE_PP_``, whose data arrives at 1,328 ps,
-and the fresh session gives it 13.2 ps. The hand-off parasitics are the ECO's own extraction with the kit update's
-rules, and over the 1,248 endpoints with less than 100 ps of setup slack at
-sign-off they give 7.5 ps more slack on average and up to 16.2 ps more.
-The ECO level's views are therefore optimistic by up to 16 ps against
-sign-off on the long functional paths at SS, and the chip must keep that
-margin or time the block with sign-off's parasitics. The other worst slacks
-lie within 9.7 ps of sign-off's, the shift paths pass at every corner, and
-the port times lie within their bounds.
+Both misses come from the bound of section 8.3 and stand in
+signoff/pending as ``views_check_pri`` and ``views_check_pri_eco``. Every
+other item passes, the worst slacks and SI-pin slacks of the fresh sessions
+equal sign-off's within 0.1 ps, and the pin order files of the two levels
+are equal (``make pin-order-compare``). The views run before the via
+resistances were added, on the same databases, read the ECO's worst
+functional setup slack 13.2 ps better than sign-off at SS and 10.2 ps better
+at FF, which failed the slack tolerance of 10 ps, whereas every port time
+then lay within its bound.
 
 Each check is seen to fail on a bad input from ``tests/cases``, as the table
 below shows.
