@@ -66,8 +66,9 @@ signoff: gds spef eco-gds eco-final
 	echo "make signoff: exit $$status"; exit $$status
 
 # Release: the same run with the release bars, under which an open item of
-# sign-off fails, then the hand-off views of both levels, their checks
-# against this sign-off and the pin order of the two levels compared. A
+# sign-off fails and the figures are compared with runs/signoff.csv, which
+# a release run may not write. Then the hand-off views of both levels, their
+# checks against this sign-off and the pin order of the two levels compared. A
 # failing views check is treated as an own check: listed under its key in
 # signoff/pending, it is reported and does not fail the target.
 release:
@@ -75,7 +76,7 @@ release:
 	run() { key=$$1; shift; "$$@" && return 0; \
 	  if grep -q "^$$key " signoff/pending; then echo "make release: $$key fails, listed in signoff/pending"; \
 	  else status=1; fi; }; \
-	$(MAKE) signoff SIGNOFF_FLAGS="--release --record" || status=1; \
+	$(MAKE) signoff SIGNOFF_FLAGS=--release || status=1; \
 	for level in pri pri_eco; do \
 	  $(MAKE) -j4 views VIEWS_LEVEL=$$level || status=1; \
 	  run views_check_$$level $(MAKE) -j4 views-check VIEWS_LEVEL=$$level; \
