@@ -606,10 +606,12 @@ judged, and it judges the fresh sessions of section 8.4. The items that
 compare with sign-off need the level's whole sign-off. Where it is missing,
 each of them fails as not run and the others are still judged.
 
-The table below gives the verdicts of the views run of 21 December 2026,
-``make views`` and ``make views-check`` with the views scripts of commit
-9d0cb04 on the databases of ``make signoff`` at 87c293a, each level
-compared with that run's whole sign-off of it.
+The table below gives the verdicts of the views checks in ``make release``
+from a clean checkout of commit be7f1bf, each level's views built from that
+run's database and compared with that run's whole sign-off of it. The views
+run of 21 December 2026 with the views scripts of commit 9d0cb04, on the
+databases of ``make signoff`` at 87c293a, gave the same verdicts and
+figures.
 
 .. list-table::
    :header-rows: 1
@@ -725,10 +727,10 @@ they are estimates.
      - 1.40% / 1.41%
      - 1.39% / 1.41%
    * - Run
-     - ``make signoff`` at 87c293a, sign-off of ``pri``
+     - ``make release`` at be7f1bf, sign-off of ``pri``
      - ``signoff run signoff/pri.toml -D rcx=...`` at e73fec5, timing, power
        and ir only
-     - ``make signoff`` at 87c293a, sign-off of ``pri_eco``
+     - ``make release`` at be7f1bf, sign-off of ``pri_eco``
      - ``signoff run signoff/pri_eco.toml -D rcx=...`` on the layout of
        87c293a, timing, power and ir only
 
@@ -743,7 +745,7 @@ other RC set come from the project's clock report on the flow's extraction
 
 The port budgets count from the mean clock arrival at the block's
 registers. The table below gives the arrival that sign-off counts from at
-each corner, in make signoff at 87c293a, from the block's clock pin. The
+each corner, in make release at be7f1bf, from the block's clock pin. The
 chip's tree should deliver each clock to the block's neighbours this much
 after it reaches the block's pin.
 
@@ -808,7 +810,7 @@ to the M9 pins.
      - 1.39% (8.8 mV)
      - 1.61% (10.1 mV)
 
-The figures come from ``make signoff`` at 87c293a and rest on the SRAM
+The figures come from ``make release`` at be7f1bf and rest on the SRAM
 power of the specification, so they are estimates. The chip's grid
 analysis must include the block's M9 straps from its own connections to
 them, because the block's figure assumes that every point of a strap is at

@@ -116,6 +116,16 @@ record of each run that decided something is named in the last column.
      - 0
      - 15790 / 20171
      - Sign-off of both levels from a clean checkout
+   * - 10
+     - be7f1bf
+     - make release from a clean checkout, both levels: rebuild, whole sign-off of each with the release bars, views and their checks
+     - +107.0 / +12.4
+     - 0
+     - +4.0 / +14.2 (FF)
+     - 0 / 4 to 12 edges
+     - 0
+     - 15790 / 20171
+     - Release 1.0 from a clean checkout
 
 Rows 1 to 3 give the flow's own timing read; row 4 gives sign-off's figures
 of the same layout as row 3. Rows 5 to 8 are runs of the kit-update ECO on
@@ -124,11 +134,13 @@ overflow is the global route's count of overflowing edges before the
 detailed router, which closed every one of them with no violation, and
 their cell area is the flow's design area less the macros (sign-off's
 cell_area_um2 in row 7). Row 9 gives both levels as pri / pri_eco, from
-sign-off. Its cell area is sign-off's cell_area_um2; the
+sign-off, and row 10 repeats every figure of row 9. Their cell area is
+sign-off's cell_area_um2; the
 flow's design area less the macros gives 15949 um2, as in row 3. Which cells
 make the 159 um2 between the two counts was not looked into.
 
 runs/signoff.csv is generated: the whole sign-off run of ``make signoff``
 writes it (``signoff run signoff/pri.toml --record``), and the sign-off
 record check compares later runs with it. Its pri rows were written by run 4 and written again, unchanged, by run 9,
-which added the pri_eco rows.
+which added the pri_eco rows. Run 10, with the release bars, compared its
+figures of both levels with these rows and wrote none.
