@@ -1252,9 +1252,11 @@ their test. The table below gives what each run covers.
        is freed.
    * - test=runs
      - Parked descriptors and run boundaries, third-run holds, a response
-       while the head run is read, faults into an SRAM that is being
-       drained, replayed descriptors that fault again, and one-descriptor
-       runs.
+       while the head run is read, tail runs released one cycle before, in
+       and one cycle after the cycle in which the head run of their context
+       ends, in every context and with failure codes that differ, faults
+       into an SRAM that is being drained, replayed descriptors that fault
+       again, and one-descriptor runs.
    * - test=responses
      - Failure codes, responses with another PASID or with index bit 8 set,
        repeated and stale responses, and four laps of PRG index allocation
@@ -1267,7 +1269,11 @@ their test. The table below gives what each run covers.
    * - test=slots
      - Replay SRAM slots. Every stream gives back the slots it owns after
        reset and takes freed ones, every SRAM holds 240 descriptors, and the
-       free count is followed through mixed writes and reads.
+       free count is followed through mixed writes and reads. Last, both
+       engines of every pair offer 124 descriptors each, four beyond the
+       120-descriptor rule. The cluster must store exactly 240 in the SRAM
+       and four in its intake FIFO, hold the other four at its port until
+       slots are freed, and then store and replay again in every stream.
    * - test=clk_reset
      - Resets of clk in traffic with an indirect read and a CTRL write in
        progress, stale responses offered across the reset and counted before
@@ -1292,8 +1298,10 @@ their test. The table below gives what each run covers.
 
 The table below gives the results of the run
 ``signoff run signoff/pri.toml --only lock,design,bench,coverage,mutants`` at
-commit ed14e77, and of the project's own checks make xcheck and
-make scan-shift.
+commit be7f1bf with the bench change that adds the run-end phase of
+test=runs and the overfill phase of test=slots, and of the project's own
+checks make xcheck and make scan-shift, whose benches that change does not
+touch.
 
 .. list-table::
    :header-rows: 1
@@ -1306,23 +1314,23 @@ make scan-shift.
    * - Bench runs
      - all pass
      - 12 of 12 pass
-     - sign-off run at ed14e77
+     - sign-off run at be7f1bf with the bench change
    * - Line coverage
      - 90%
      - 99.6%
-     - sign-off run at ed14e77
+     - sign-off run at be7f1bf with the bench change
    * - Branch coverage
      - 90%
      - 99.1%
-     - sign-off run at ed14e77
+     - sign-off run at be7f1bf with the bench change
    * - Mutants caught, all logic
      - 26 of 30
      - 30 of 30
-     - sign-off run at ed14e77
+     - sign-off run at be7f1bf with the bench change
    * - Mutants caught, control logic
      - 14 of 20
-     - 17 of 20
-     - sign-off run at ed14e77
+     - 19 of 20
+     - sign-off run at be7f1bf with the bench change
    * - No unknown control output after reset (four-state)
      - pass
      - pass
@@ -1332,10 +1340,36 @@ make scan-shift.
      - pass
      - make scan-shift, on the placed netlist
 
-Three control mutants survived that run (90, 100 and 101). Mutant 100 takes
-an indirect read's request again while its acknowledge is high, and the
-raced indirect reads of test=registers, added after that run, catch it
-(section 4.4). Mutants 90 and 101 still need better tests.
+Line coverage is 1086 of 1090 lines and branch coverage 329 of 332 branches.
+Control mutant 93 was proved equivalent and drawn again. Mutant 100, which
+takes an indirect read's request again while its acknowledge is high, is
+caught by the raced indirect reads of test=registers (section 4.4).
+
+Mutant 90 drops the correction of the slot check for the write of the same
+cycle in cluster 2, so a fault is let through when its SRAM has one free
+slot left and that write takes it. Engines that keep to the 120-descriptor
+rule never offer an SRAM more descriptors than it has free slots. The
+overfill phase of test=slots therefore breaks the rule by four descriptors
+an engine, and it catches the mutant.
+
+Mutant 96 lets a parked fault enable the allocation data bank. The mutants
+check sets aside a mutant that changes only a RAM's idle pins or reads that
+no output uses, once its analysis of the mutant finishes. It set 96 aside in
+that run and drew another. When the analysis does not finish, the mutant
+counts as a survivor.
+
+Mutant 101 is the one survivor. It loads tail_code_q with the release code
+in the cycle in which the head run of its context ends, where the design
+keeps the old value. It is probably equivalent, because tail_code_q is read
+only while the context holds two runs, and the write that gives the context
+a second run loads it again. The run-end phase of test=runs reaches the
+differing cycle in every context, with codes that differ, and no output
+changes. The proof of the mutants check leaves it undecided, and the RAM
+analysis did not finish for it in that run. In a run of the mutants check
+alone at be7f1bf without the bench change, and in the sign-off of
+``pri_eco`` in make release at be7f1bf, that analysis finished and set it
+aside. Whether it finishes was seen to depend on the load of the machine, so the
+control figure can differ by one between runs.
 
 13 Protocol model findings
 ==========================

@@ -184,13 +184,15 @@ package pri_model_pkg;
     int           released_joins;
     bit           index_order;
     int           last_index;
+    int           engine_limit;
 
     function new();
-      errors      = 0;
-      reports     = 0;
-      cycle       = 0;
-      index_order = 0;
-      last_index  = -1;
+      errors       = 0;
+      reports      = 0;
+      cycle        = 0;
+      index_order  = 0;
+      last_index   = -1;
+      engine_limit = ENGINE_LIMIT;
       clear();
     endfunction
 
@@ -243,7 +245,7 @@ package pri_model_pkg;
         return 1;
       if (hold_mark[stream] != null)
         return 0;
-      if (engine_outstanding[engine] + engine_reserved[engine] + 1 > ENGINE_LIMIT)
+      if (engine_outstanding[engine] + engine_reserved[engine] + 1 > engine_limit)
         return 0;
       if (fault.parked && stream_outstanding[stream] == 0)
         return 2;
@@ -286,8 +288,8 @@ package pri_model_pkg;
       engine_outstanding[engine]++;
       if (fault.refault && engine_reserved[engine] > 0)
         engine_reserved[engine]--;
-      if (engine_outstanding[engine] + engine_reserved[engine] > ENGINE_LIMIT)
-        error($sformatf("bench broke the 120-descriptor rule on engine %0d", engine));
+      if (engine_outstanding[engine] + engine_reserved[engine] > engine_limit)
+        error($sformatf("bench broke the %0d-descriptor rule on engine %0d", engine_limit, engine));
       if (!fault.parked) begin
         state = key_state(fault.key());
         state.faults++;

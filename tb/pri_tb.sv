@@ -31,6 +31,8 @@ module pri_tb;
   localparam real         HCLK_HALF_NS   = 2.0;
   localparam real         HCLK_OFFSET_NS = 1.313;
 
+  localparam int          RUN_END_GAP    = 4;
+
   // ---------------------------------------------------------------------------
   // Clocks, resets and ports
   // ---------------------------------------------------------------------------
@@ -1152,6 +1154,39 @@ module pri_tb;
     wait_idle(800, "two runs");
   endtask
 
+  // Every context holds a head run of three descriptors and a tail run of two, with failure codes
+  // that differ. The tail run is released one cycle before, in and one cycle after the cycle in
+  // which the head run ends, and its code must reach its replays.
+  task automatic release_at_run_end();
+    pri_group  head;
+    pri_group  tail;
+    bit [35:0] page;
+    int        first;
+    int        start;
+    for (int k = 0; k < 16; k++)
+      for (int offset = -1; offset <= 1; offset++) begin
+        host.hold = 1;
+        page  = 36'hD000 + 36'(k * 64 + (offset + 1) * 16);
+        first = model.requests_total;
+        for (int c = 0; c < 4; c++) begin
+          send_run(c, k / 4, k % 4, PASID_C, page + 36'(c * 2), 2);
+          send_run(c, k / 4, k % 4, PASID_C, page + 36'(c * 2 + 1), 1);
+        end
+        wait_requests(first + 8, 200, "release at run end");
+        wait_sent(200, "release at run end");
+        wait_clk(10);
+        start = cycle + 2;
+        for (int c = 0; c < 4; c++) begin
+          head = take_held(PASID_C, page + 36'(c * 2));
+          tail = take_held(PASID_C, page + 36'(c * 2 + 1));
+          answer_at(head, start + 16 * c, 1 + k % 7);
+          answer_at(tail, start + 16 * c + RUN_END_GAP + offset, 8 + (k + offset + 1) % 8);
+        end
+        host.hold = 0;
+        wait_idle(400, "release at run end");
+      end
+  endtask
+
   task automatic test_runs();
     pri_group group_a;
     pri_group group_b;
@@ -1165,6 +1200,7 @@ module pri_tb;
     two_runs_no_hold();
     third_runs();
     tail_promotions();
+    release_at_run_end();
 
     // Parked descriptors and run boundaries, answered in reverse and in order
     host.hold = 1;
@@ -1596,6 +1632,53 @@ module pri_tb;
     wait_cluster_idle(c, 800, "slot count walk");
   endtask
 
+  // Both engines of a pair offer 124 descriptors each, four past the engine rule, so that their SRAM
+  // runs out of slots. The cluster must store exactly the 240 free slots plus a full intake FIFO and
+  // hold the rest at its port until reads free slots again.
+  task automatic slot_overfill(input int c, input int pair);
+    bit [35:0] base;
+    pri_group  group;
+    int        extra;
+    int        stored;
+    int        engine_a;
+    int        engine_b;
+    base     = 36'hA800 + 36'(c * 16 + pair * 4);
+    engine_a = pair * 2;
+    engine_b = pair * 2 + 1;
+    extra    = 2 * model.engine_limit - (SLOTS - OWNED_SLOTS);
+    for (int s = 0; s < 4; s++) begin
+      send_run(c, engine_a, s, PASID_B, base, model.engine_limit / 4 - 1);
+      send_run(c, engine_b, s, PASID_B, base + 1, model.engine_limit / 4 - 1);
+    end
+    for (int k = 0; k < 800 && driver[c].queued() > extra - INTAKE_DEPTH; k++)
+      @(posedge clk);
+    wait_clk(40);
+    stored = engine_stored(c, engine_a) + engine_stored(c, engine_b);
+    if (stored != SLOTS - OWNED_SLOTS + INTAKE_DEPTH || driver[c].queued() != extra - INTAKE_DEPTH)
+      model.error($sformatf("SRAM %0d offered %0d descriptors: %0d taken, %0d left unsent, expected %0d and %0d",
+                            c * 2 + pair, 2 * model.engine_limit, stored, driver[c].queued(),
+                            SLOTS - OWNED_SLOTS + INTAKE_DEPTH, extra - INTAKE_DEPTH));
+    wait_group(PASID_B, base, "slot overfill");
+    wait_group(PASID_B, base + 1, "slot overfill");
+    group = take_held(PASID_B, base);
+    answer_at(group, cycle + 1, 0);
+    group = take_held(PASID_B, base + 1);
+    answer_at(group, cycle + 2, 0);
+    wait_cluster_idle(c, 1200, "slot overfill");
+
+    // Every stream of the pair stores and replays again
+    for (int s = 0; s < 4; s++) begin
+      send_run(c, engine_a, s, PASID_B, base + 2, 1);
+      send_run(c, engine_b, s, PASID_B, base + 2, 1);
+    end
+    wait_cluster_sent(c, 200, "slot overfill, after");
+    wait_group(PASID_B, base + 2, "slot overfill, after");
+    wait_clk(10);
+    group = take_held(PASID_B, base + 2);
+    answer_at(group, cycle + 1, 0);
+    wait_cluster_idle(c, 400, "slot overfill, after");
+  endtask
+
   task automatic test_slots();
     pri_group  group;
     bit [35:0] probe_page;
@@ -1671,6 +1754,20 @@ module pri_tb;
       join
     host.hold = 0;
     wait_idle(400, "slot count walk");
+
+    // SRAMs offered more descriptors than they have slots
+    host.hold          = 1;
+    model.engine_limit = ENGINE_LIMIT + 4;
+    for (int pair = 0; pair < 2; pair++)
+      fork
+        slot_overfill(0, pair);
+        slot_overfill(1, pair);
+        slot_overfill(2, pair);
+        slot_overfill(3, pair);
+      join
+    model.engine_limit = ENGINE_LIMIT;
+    host.hold          = 0;
+    wait_idle(400, "slot overfill");
   endtask
 
   // ---------------------------------------------------------------------------
