@@ -27,6 +27,7 @@ RUN_SYNTH       = gatesyn $(SYNTH_SCRIPT)
 # ---------------------------------------------------------------------------
 # $(RUN_LAYOUT) SCRIPT
 RUN_LAYOUT      = laypnr -threads $(NUM_CORES) -no_init -no_splash -exit
+RUN_ROUTE       = laypnr -threads $(ROUTE_CORES) -no_init -no_splash -exit
 LAYOUT_HOOKS    = tools/layout_hooks.tcl
 export LAYOUT_HOOKS
 
