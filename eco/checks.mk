@@ -13,8 +13,8 @@ BANNED_LIST     = $(KIT_DIR)/banned_cells.txt
 ECO_CASES       = $(ECO_CHECK_DIR)/cases
 ECO_LOGS        = $(ECO_CHECK_DIR)/logs
 
-ECO_CHECKS      = eco-banned eco-banned-bad eco-changes eco-changes-bad eco-macros eco-macros-bad \
-                  eco-clock-report eco-slvt-share eco-scan-shift eco-xcheck-netlist
+ECO_CHECKS      = eco-banned eco-banned-bad eco-changes eco-changes-bad eco-changes-hold-bad eco-macros \
+                  eco-macros-bad eco-clock-report eco-slvt-share eco-scan-shift eco-xcheck-netlist
 
 .PHONY: eco-checks $(ECO_CHECKS)
 
@@ -64,6 +64,21 @@ eco-changes-bad: $(REPLACEMENTS) $(BANNED_LIST)
 	python3 tests/cases/eco_changes_bad.py $(FROZEN_DEF) $(REPLACEMENTS) $(ECO_CASES)/resized.def 6
 	$(call eco_expect,FAIL,ECO CHANGES CHECK,python3 scripts/eco_changes.py $(FROZEN_DEF) $(ECO_CASES)/resized.def $(REPLACEMENTS) --banned $(BANNED_LIST),$(ECO_LOGS)/changes_resized.log)
 	@rm -f $(ECO_CASES)/resized.def
+
+# Swap-only copies of the frozen DEF: the clean one must count every hold
+# buffer as swapped and none as resized, and the copy with one of them
+# upsized must count that one as resized. The verdict is not asked for,
+# because neither copy adds network cells, so both may pass the 5% limit.
+eco-changes-hold-bad: $(REPLACEMENTS) $(BANNED_LIST)
+	@mkdir -p $(ECO_CASES)/hold $(ECO_LOGS)
+	python3 tests/cases/eco_changes_hold_bad.py write $(FROZEN_DEF) $(REPLACEMENTS) $(BANNED_LIST) $(LIB_DIR) $(ECO_CASES)/hold
+	@for copy in clean upsized; do \
+	  python3 scripts/eco_changes.py $(FROZEN_DEF) $(ECO_CASES)/hold/$$copy.def $(REPLACEMENTS) --banned $(BANNED_LIST) \
+	    > $(ECO_LOGS)/changes_hold_$$copy.log 2>&1; echo $$? > $(ECO_LOGS)/changes_hold_$$copy.exit; \
+	  grep '^ECO CHANGES CHECK\|^  swapped\|^  resized' $(ECO_LOGS)/changes_hold_$$copy.log || true; \
+	done
+	python3 tests/cases/eco_changes_hold_bad.py check $(ECO_CASES)/hold $(ECO_LOGS)/changes_hold
+	@rm -f $(ECO_CASES)/hold/clean.def $(ECO_CASES)/hold/upsized.def
 
 eco-macros:
 	python3 scripts/eco_macros.py $(FROZEN_DEF) $(ECO_DEF)

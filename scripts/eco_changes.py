@@ -104,9 +104,10 @@ def main():
                     moves.append(abs(before["location"][0] * frozen_scale - after["location"][0] * eco_scale)
                                  + abs(before["location"][1] * frozen_scale - after["location"][1] * eco_scale))
             continue
+        # A swap must land on its row's first cell, so a replacement that repair
+        # later upsized or gave another Vt counts as resized.
         row = table.get(old)
-        if row and ((row[0] == "hold" and new.startswith("BUF") and new not in banned)
-                    or (row[0] != "hold" and new == row[1][0])):
+        if row and new == row[1][0]:
             counts["swapped " + row[0]] += 1
             swapped_moves += moved
             continue
@@ -147,8 +148,8 @@ def main():
         fail("classes do not add up to the frozen count")
 
     binding = 100.0 * (added + counts["resized"]) / base
-    plain = 100.0 * (counts["added other"] + counts["resized"]) / base
-    summary = (f"binding {binding:.2f}% (added and resized), {plain:.2f}% without network and hold extras, "
+    plain = 100.0 * (added - counts["added network"] + counts["resized"]) / base
+    summary = (f"binding {binding:.2f}% (added and resized), {plain:.2f}% without the networks' second cells, "
                f"limit {LIMIT:.0f}%")
     if binding >= LIMIT:
         fail(summary)

@@ -55,6 +55,7 @@ step kit make kit
 step kit_bad_input make kit-bad
 step eco_banned_bad_input make eco-banned-bad
 step eco_changes_bad_input make eco-changes-bad
+step eco_changes_hold_bad_input make eco-changes-hold-bad
 step eco_macros_bad_input make eco-macros-bad
 step signoff_early_eco signoff run signoff/pri_eco.toml --early build/pri/1_synth.v -j 8 --out build/signoff/ci-early-eco
 
