@@ -6,10 +6,6 @@ source eco/common.tcl
 
 read_db $frozen_dir/5_3_fill.odb
 read_corner_views
-read_spef -corner slow $frozen_dir/6_final_slow.spef
-read_spef -corner fast $frozen_dir/6_final_fast.spef
-set ::clock_tree_built 1
-read_constraints $func_sdc
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -19,24 +15,11 @@ read_banned_cells
 read_replacements
 
 # ---------------------------------------------------------------------------
-# Hold buffers before the swap
-# ---------------------------------------------------------------------------
-# Each hold buffer's delay at FF, at its load and with the sign-off
-# parasitics of the frozen database, is what its replacement must reach.
-set hold_delays [dict create]
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![dict exists $replacements $master]} continue
-  if {[lindex [dict get $replacements $master] 0] ne "hold"} continue
-  dict set hold_delays [$inst getName] [arc_delays [$inst getName] A Y]
-}
-
-# ---------------------------------------------------------------------------
 # Networks
 # ---------------------------------------------------------------------------
 # A network takes the banned cell's name for its first cell; its other
 # cells are named eco_rebuild_N, and its inner nets eco_rebuild_net_N.
-set counts [dict create size 0 lvt 0 network 0 hold 0 pairs 0 extra 0 unused 0 extra_hold 0]
+set counts [dict create size 0 lvt 0 network 0 hold 0 pairs 0 extra 0 unused 0]
 set rebuild_index 0
 set removed [dict create]
 
@@ -144,7 +127,9 @@ proc rebuild {inst row} {
 # Swap
 # ---------------------------------------------------------------------------
 # Sizes, LVT twins and hold buffers keep their pins, so their master is
-# swapped in place.
+# swapped in place. A hold buffer becomes one BUFx2 of its Vt. No repair
+# runs here: the delay it loses is left to the first repair round, which
+# works on this layout's extracted parasitics.
 foreach inst [$block getInsts] {
   if {[dict exists $removed $inst]} continue
   set master [[$inst getMaster] getName]
@@ -160,39 +145,6 @@ foreach inst [$block getInsts] {
 }
 
 # ---------------------------------------------------------------------------
-# Hold buffer chains
-# ---------------------------------------------------------------------------
-# Each replaced hold buffer gets permitted buffers ahead of it until the
-# chain's FF delay at the load reaches the old cell's on both edges.
-# With ECO_HOLD_CHAINS=0 (a trial, not the specified replacement) each hold
-# buffer becomes one BUFx2 and the repair rounds add buffers only where an
-# endpoint misses its hold margin.
-set hold_chains [expr {[info exists ::env(ECO_HOLD_CHAINS)] ? $::env(ECO_HOLD_CHAINS) : 1}]
-if {!$hold_chains} { set hold_delays [dict create] }
-set hold_lengths [dict create]
-dict for {name old} $hold_delays {
-  set chain [list $name]
-  while {1} {
-    set rise 0
-    set fall 0
-    foreach stage $chain {
-      lassign [arc_delays $stage A Y] stage_rise stage_fall
-      set rise [expr {$rise + $stage_rise}]
-      set fall [expr {$fall + $stage_fall}]
-    }
-    if {$rise >= [lindex $old 0] && $fall >= [lindex $old 1]} break
-    if {[llength $chain] >= 8} {
-      error "hold buffer $name: eight buffers do not reach its delay $old"
-    }
-    set buffer [insert_buffer -buffer_cell $hold_buffer -load_pins [find_pin [lindex $chain 0] A] \
-      -buffer_name eco_hold_ -net_name eco_hold_net_]
-    set chain [linsert $chain 0 [get_full_name $buffer]]
-    dict incr counts extra_hold
-  }
-  dict incr hold_lengths [llength $chain]
-}
-
-# ---------------------------------------------------------------------------
 # Result
 # ---------------------------------------------------------------------------
 set left 0
@@ -201,9 +153,6 @@ foreach inst [$block getInsts] {
 }
 write_report e1_swap.txt {
   dict for {kind count} $counts { puts [format "%-12s %7d" $kind $count] }
-  foreach length [lsort -integer [dict keys $hold_lengths]] {
-    puts [format "hold chains of %d buffers %7d" $length [dict get $hold_lengths $length]]
-  }
   puts "banned instances left $left"
 }
 if {$left} { error "$left banned instances are left" }

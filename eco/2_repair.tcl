@@ -4,14 +4,12 @@
 source flow/common.tcl
 source eco/common.tcl
 
-# The first round starts from the swap, the second from the refilled
-# layout with its extracted parasitics.
-set input      $::env(ECO_INPUT)
-set output     $::env(ECO_OUTPUT)
-set spef       [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : ""}]
-set hold_margin $::env(ECO_HOLD_MARGIN)
-set repair_setup $::env(ECO_REPAIR_SETUP)
-set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
+# The swap is legalized without repair. Each repair round starts from the
+# refilled layout with its extracted parasitics.
+set input   $::env(ECO_INPUT)
+set output  $::env(ECO_OUTPUT)
+set spef    [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : ""}]
+set repair  [expr {$spef ne ""}]
 
 read_db $results_dir/$input.odb
 read_corner_views
@@ -43,28 +41,34 @@ write_report ${output}_before.txt {
 # Repair
 # ---------------------------------------------------------------------------
 # Only larger sizes and new buffers: no logic is rebuilt or copied, no cell
-# gets smaller, no buffer is taken out (the hold chains of the swap among
-# them), no unchanged cell is moved and the clock tree stays, so that the
-# ECO touches as little of the frozen layout as timing allows.
+# gets smaller, no buffer is taken out, no unchanged cell is moved and the
+# clock tree stays, so that the ECO touches as little of the frozen layout
+# as timing allows. The banned cells are dont_use for every command here.
 #
-# Setup is repaired only on extracted parasitics. Placement estimates read
-# this layout 36 ps worse than extraction after the swap (and the frozen
-# one 69 ps worse), and a setup repair on them resized 8,008 cells that
-# the extracted layout did not need. On extracted parasitics the repair
-# aims 35 ps past the limit: the reroute of its changes took 8 ps of a
-# repair aimed at 0, and sign-off read the coalescing key path 16 ps worse
-# than this flow's extraction (-2.8 ps against +13.2 ps at 20 ps aimed).
+# Setup is repaired first and hold at FF after it, in one round, so that
+# hold is fixed on the paths as setup leaves them. Each aim past the limit
+# is a sum of measured differences, set in eco/eco.mk:
+#   setup  ECO_SETUP_SIGNOFF, by which this extraction reads the worst SS
+#          endpoints better than sign-off on the same layout, and
+#          ECO_SETUP_REROUTE, the most that the reroute of a round's
+#          changes has cost
+#   hold   ECO_HOLD_SIGNOFF, the same difference at FF, and ECO_HOLD_MARGIN,
+#          the hold margin that the ECO keeps at FF
 set options {-skip_gate_cloning -skip_remap -skip_cell_moves -skip_placing_again -skip_last_gasp
              -skip_size_down -skip_buffer_removal}
-repair_design
-if {$repair_setup} {
-  repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$options
-} else {
-  repair_timing -hold -hold_margin $hold_margin {*}$options
+set before [instance_masters]
+if {$repair} {
+  set setup_aim [expr {$::env(ECO_SETUP_SIGNOFF) + $::env(ECO_SETUP_REROUTE)}]
+  set hold_aim  [expr {$::env(ECO_HOLD_SIGNOFF) + $::env(ECO_HOLD_MARGIN)}]
+  repair_design
+  repair_timing -setup -hold -setup_margin $setup_aim -hold_margin $hold_aim {*}$options
+  write_report ${output}_after.txt {
+    report_corner_slack
+  }
 }
-
 # Rebuilt logic can reach an input port past its buffer
 set port_buffers [buffer_input_ports]
+changes_since $before
 
 # ---------------------------------------------------------------------------
 # Legalization
@@ -76,6 +80,12 @@ check_supplies
 
 estimate_parasitics -placement
 write_report ${output}_timing.txt {
+  if {$repair} {
+    puts "aims past the limit: setup $setup_aim ps, hold at FF $hold_aim ps"
+  } else {
+    puts "no repair: legalization of the swap"
+  }
+  puts "buffers added $::added, cells resized $::resized"
   puts "input ports buffered after repair: $port_buffers"
   puts "cells held in place: $held"
   report_corner_slack

@@ -47,37 +47,40 @@ foreach net [$block getNets] {
 puts "touched nets [dict size $touched], wires destroyed $destroyed, nets to route $unrouted"
 
 # ---------------------------------------------------------------------------
-# Global route
+# Route
 # ---------------------------------------------------------------------------
-# The frozen flow's layers and capacity adjustments
-set_routing_layers -signal M2-M7 -clock M2-M7
-set_global_routing_layer_adjustment M2    0.45
-set_global_routing_layer_adjustment M3    0.30
-set_global_routing_layer_adjustment M4-M7 0.15
-
-set congestion_report $reports_dir/${output}_congestion.rpt
-file delete -force $congestion_report
-global_route -congestion_report_file $congestion_report -verbose
-
-repair_antennas -jumper_only
-check_antennas -report_file $reports_dir/${output}_antennas_global.txt
-
+# A round whose repair changed nothing has nothing to route.
 set overflow 0
-if {[file exists $congestion_report]} {
-  set channel [open $congestion_report]
-  set overflow [regexp -all {violation type} [read $channel]]
+set violations 0
+if {[dict size $touched]} {
+  # Global route, with the frozen flow's layers and capacity adjustments
+  set_routing_layers -signal M2-M7 -clock M2-M7
+  set_global_routing_layer_adjustment M2    0.45
+  set_global_routing_layer_adjustment M3    0.30
+  set_global_routing_layer_adjustment M4-M7 0.15
+
+  set congestion_report $reports_dir/${output}_congestion.rpt
+  file delete -force $congestion_report
+  global_route -congestion_report_file $congestion_report -verbose
+
+  repair_antennas -jumper_only
+  check_antennas -report_file $reports_dir/${output}_antennas_global.txt
+
+  set overflow 0
+  if {[file exists $congestion_report]} {
+    set channel [open $congestion_report]
+    set overflow [regexp -all {violation type} [read $channel]]
+    close $channel
+  }
+
+  # Detailed route
+  set drc_report $reports_dir/${output}_drc.rpt
+  detailed_route -output_drc $drc_report -verbose 1
+
+  set channel [open $drc_report]
+  set violations [regexp -all {violation type} [read $channel]]
   close $channel
 }
-
-# ---------------------------------------------------------------------------
-# Detailed route
-# ---------------------------------------------------------------------------
-set drc_report $reports_dir/${output}_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1
-
-set channel [open $drc_report]
-set violations [regexp -all {violation type} [read $channel]]
-close $channel
 
 write_report ${output}.txt {
   puts "touched nets       [dict size $touched]"

@@ -120,3 +120,29 @@ proc legalize_changed_cells {} {
   }
   return [llength $held]
 }
+
+# ---------------------------------------------------------------------------
+# Changes of one round
+# ---------------------------------------------------------------------------
+proc instance_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# Sets ::added and ::resized against a dict of instance_masters
+proc changes_since {before} {
+  set ::added 0
+  set ::resized 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      incr ::added
+    } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
+      incr ::resized
+    }
+  }
+  return [list $::added $::resized]
+}
