@@ -24,16 +24,16 @@ pri_eco,bench_power_from_ns,89.6
 pri_eco,bench_power_to_ns,2139.5
 pri_eco,bench_replay_mdesc_per_s,3500.2
 pri_eco,bench_response_to_replay_cycles,7
-pri_eco,cell_area_um2,20170.7
+pri_eco,cell_area_um2,19617.9
 pri_eco,core_area_um2,47033.9
 pri_eco,die_area_um2,48952.4
 pri_eco,excepted_endpoints,432
 pri_eco,exceptions,7
-pri_eco,hold_slack_ns,0.014223
+pri_eco,hold_slack_ns,0.007457
 pri_eco,max_delays_ns,11.1428
 pri_eco,period_ns,1.1428
-pri_eco,power_mw,74.4323
-pri_eco,setup_slack_ns,0.012404
+pri_eco,power_mw,74.1354
+pri_eco,setup_slack_ns,0.007921
 pri_eco,synth_cells,90903
 pri_eco,timed_endpoints,101656
-pri_eco,wire_length_um,831514
+pri_eco,wire_length_um,820179
