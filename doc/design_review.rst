@@ -410,7 +410,8 @@ runs/ (Kit-update ECO rounds on the frozen database).
      - Both counts take standard cells with logic only, and the extra cells
        of a rebuilt network count as added in the figure that is judged. A
        hold buffer becomes permitted buffers with at least its fast-corner
-       delay at its load.
+       delay at its load. Release 1.1 swaps it for one BUFx2 and leaves the
+       lost delay to hold repair (section 3).
      - ECO change count on its bad input (make eco-changes-bad), which
        must fail, and the FF hold histogram before and after the ECO in
        the ECO's run record: no endpoint under 10 ps after the ECO, against
@@ -451,3 +452,84 @@ runs/ (Kit-update ECO rounds on the frozen database).
        exactly; a later ECO round should extract with the via resistances.
      - Views check of both levels against make signoff at 87c293a: every
        worst slack and SI-pin slack within 0.1 ps of sign-off's
+
+3 Kit-update ECO revision (release 1.1)
+=======================================
+
+After release 1.0 the ECO added or resized 21.74% of the frozen database's
+logic instances, 12.2 points of them the networks' second cells and 8.1 the
+BUFx2 that rebuilt the hold buffers' delay. A trial with one BUFx2 for each
+hold buffer had reached 15.47%. The revision proposed to count the
+networks' second cells as part of the swap and to swap each hold buffer one
+for one. It was reviewed from the requirements, the whole plan and these
+figures. The first change was withdrawn, and the second was kept with the
+fixes below. Severity follows section 1.
+
+The table below gives each case with the test or run that covers it. "ECO
+of release 1.1" and "Release 1.1" are the records of that name in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 7 33 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ECO-9
+     - OAI221xp5 U1 becomes OA221x2 and INVx1, so one frozen instance
+       becomes two. The requirement exempts swaps and their legalization
+       and counts every instance added, and nothing in it exempts a cell
+       that did not exist before. Counting the second cells as the swap
+       would take 12.2 points off the figure and change no cell.
+     - high
+     - Withdrawn. The binding figure keeps the networks' second cells and
+       every repair buffer as added, and the figure without the second
+       cells stands beside it. The miss stays listed with its best figure
+       and its cause, the frozen netlist's 13,771 instances of functions
+       that the updated kit offers at no permitted size.
+     - ECO change count (make eco-changes) and its bad inputs
+       (eco-changes-bad, eco-changes-hold-bad, in CI); the eco_changes row
+       of signoff/pending with the best figure
+   * - ECO-10
+     - The proposal said that the old count treated the hold chains as
+       part of the swap. The figures show 21.74 - 1.45 = 20.29 =
+       (13,575 + 9,018) / 111,355 %, so the chain buffers were already
+       counted as added.
+     - medium
+     - The sentence is removed with ECO-9, and the count's definition is
+       unchanged.
+     - This table, and the count's classes in ECO of release 1.1
+   * - ECO-11
+     - The trial closed at +11.7 ps of setup on the ECO's own extraction,
+       which reads the worst path 13 to 16 ps better than sign-off, mostly
+       because it leaves every via at zero ohms. The database handed back
+       would fail sign-off by about 4 ps.
+     - high
+     - The ECO's extraction takes the kit's via resistances on the cut
+       layers, as sign-off's does. The remaining difference is measured on
+       the worst 100 endpoints at SS and FF, and each repair aim past the
+       limit is set from it and recorded. Closure is judged by a whole
+       sign-off run.
+     - Whole sign-off of ``pri_eco`` in Release 1.1, and the table of the
+       ECO's slacks against sign-off's in ECO of release 1.1
+   * - ECO-12
+     - Hold repair grew from 1,101 buffers in the first round to 2,340 in
+       the second, because the second round's setup repair sped up short
+       paths after hold had been fixed. A third round of that size adds
+       2 points more.
+     - medium
+     - Each round repairs setup and then hold at FF with a stated margin,
+       on extracted parasitics, so that the later round stays small. A
+       round that does not converge is stopped and recorded.
+     - Buffers and resizes of each round and the FF hold histogram before
+       and after, in ECO of release 1.1
+   * - ECO-13
+     - With hold repair in the swap step and no cell restriction, the
+       repair picks HB1xp67 again, and the zero-banned check fails.
+     - medium
+     - The swap step runs no repair, and every repair command runs with
+       the banned list as dont_use.
+     - Zero-banned check (make eco-banned) on the ECO database in
+       Release 1.1, and its bad input in CI

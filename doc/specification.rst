@@ -1138,8 +1138,9 @@ Several functions exist only below x1 (for example AOI31xp33, MAJIxp5 and
 the hold buffers HB1xp67 to HB4xp67). Such an instance is rebuilt as the
 smallest network of permitted cells with the same function, usually the
 non-inverting AO or OA cell and an inverter, and an inverter pair that this
-creates is removed. A hold buffer is replaced by permitted buffers whose
-fast-corner delay at its load is at least its own. Any other banned cell
+creates is removed. A hold buffer becomes one BUFx2 of its Vt. The delay
+that it loses is left to hold repair, because most hold buffers were placed
+with margin and only the endpoints that then miss need more. Any other banned cell
 becomes the smallest permitted size of the same function and Vt, and an
 SLVT sequential cell becomes the same cell in LVT.
 
@@ -1182,33 +1183,42 @@ which saves a cell over a two-level network.
    * - HA
      - NAND2x1 for CON and XNOR2x1 for SN
    * - HB1 to HB4
-     - A chain of BUFx2 in RVT, the slowest permitted buffer, one more
-       ahead of the last until the chain's FF delay at the old load reaches
-       the hold buffer's on both edges
+     - BUFx2 of the same Vt, one for one, with hold repaired where an
+       endpoint then misses
 
 In the frozen database 73,164 of the 111,355 logic instances are banned
 (runs/, census of banned cells before the ECO). The networks alone add
 13,575 cells, 12.2% of the logic instances, after 196 inverter pairs are
-dropped, and the hold chains about 9,000 more. The limit of 5% added or
-resized instances below therefore cannot be met by this replacement. The
-share is measured on the ECO database and stands as an open item with its
-figure.
+dropped. The limit of 5% added or resized instances below therefore cannot
+be met by this replacement. The share is measured on the ECO database and
+stands as an open item with its figure.
 
 The ECO proceeds in the order below:
 
 #. Read the frozen database and remove the fill cells.
 #. Replace every banned instance.
-#. Repair hold at the updated placement RC, with permitted cells only,
-   larger sizes and new buffers. Setup is repaired in the later rounds, on
-   extracted parasitics, because a setup repair on placement estimates
-   resized 8,008 cells where the extracted layout needed 244.
+#. Repair setup, then hold at FF, with permitted cells only (the banned
+   list is dont_use for every repair command), larger sizes and new
+   buffers. Repair works on the last extracted parasitics, so the swapped
+   layout is legalized, routed and extracted once before the first repair,
+   because a setup repair on placement estimates resized 8,008 cells where
+   the extracted layout needed 244.
 #. Legalize with the unchanged cells locked, and connect the supplies.
 #. Remove the wires of every net whose pins changed or moved, and route
    those nets again, global and then detailed.
 #. Refill, connect the supplies again, and write the database and DEF.
-#. Extract with the updated rules in a separate session and time the
-   result. Steps 3 to 7 are repeated on whatever remains.
+#. Extract with the updated rules and the kit's via resistances on the cut
+   layers in a separate session, and time the result. Steps 3 to 7 are
+   repeated on whatever remains, in two repair rounds.
 #. Write GDS, netlist and parasitics.
+
+Each repair aims past the limit by the differences measured on the ECO's
+layouts. Over sign-off's worst 100 endpoints, the ECO's extraction reads
+setup at SS up to 0.1 ps and hold at FF up to 0.5 ps better than sign-off,
+and the reroute of the first round's changes cost up to 6.7 ps of setup.
+Setup therefore aims 8 ps past the limit (1 ps and 7 ps), and hold aims
+5 ps at FF, which is 1 ps of difference and the 4 ps hold margin that the
+ECO keeps, the frozen database's worst FF hold at sign-off.
 
 Beyond the replacement of banned instances and the moves of their
 legalization, fewer than 5% of the frozen database's logic instances are added
