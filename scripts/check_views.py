@@ -9,6 +9,7 @@ Exit 0 when every item passes, 1 when one fails, 2 when the check cannot run.
 """
 import argparse
 import glob
+import gzip
 import hashlib
 import json
 import os
@@ -26,24 +27,6 @@ SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 OBSTRUCTED = [f"M{index}" for index in range(1, 8)]
 SUPPLY_LAYER = "M9"
 PORT_LOAD_FF = 4.0
-
-# Tolerance of the model's port times against sign-off's port paths.
-# Sign-off's clock uncertainty is taken off its figures exactly. The model
-# is written without the derates (0.95 to 1.05 on every cell and net delay)
-# and without the external BUFx2 drivers, and sign-off extracts its own
-# parasitics. So the model lies below sign-off by
-#   5% of each of the two clock paths (reference and capturing register)
-#   5% of the port's data path, estimated from the model's own time
-#   3% of the clock path, as sign-off's clock arrivals are that much longer
-# and within 25 ps of that for the drivers, whose delay sign-off counts at
-# the data port and the clock port (25 ps is the clock driver's share on
-# ASAP7). Sign-off lists only the worst path of each endpoint, so a port's
-# own worst path can hide behind another startpoint; an input's model time
-# more than 25 ps above sign-off's listed one is therefore listed, not
-# failed. An output is an endpoint of its own, so its bound holds both ways.
-CLOCK_SHARE = 0.13
-DATA_SHARE = 0.05
-DRIVER_PS = 25.0
 
 results = []
 skipped = []
@@ -263,16 +246,21 @@ def at_load(axis, values, load):
 def read_signoff(folder, corner):
     """Sign-off's functional-mode port paths at one corner, in ps."""
     path = os.path.join(folder, "timing", "func", corner, "sta.tsv")
-    data = {"clock": {}, "reference": {}, "uncertainty": {}, "input_delay": {}, "output_delay": {},
-            "input_slack": {}, "output_slack": {}}
+    data = {"clock": {}, "source": {}, "reference": {}, "reference_pin": {}, "uncertainty": {}, "input_delay": {},
+            "output_delay": {}, "input_slack": {}, "input_end": {}, "output_slack": {}, "output_start": {},
+            "sink": {}, "driving": {}, "derate": {"early": [], "late": []}}
     with open(path) as handle:
         for line in handle:
             fields = line.rstrip("\n").split("\t")
             kind = fields[0]
             if kind == "clock":
                 data["clock"][fields[1]] = float(fields[2]) * 1000
+                data["source"][fields[1]] = [name for name in fields[4:] if name]
             elif kind == "reference":
                 data["reference"][fields[1]] = float(fields[3]) * 1000
+                data["reference_pin"][fields[1]] = fields[2]
+            elif kind == "sink":
+                data["sink"][(fields[1], fields[2])] = float(fields[3]) * 1000
             elif kind == "sdc" and fields[1] == "set_clock_uncertainty":
                 data["uncertainty"][(fields[4], fields[2][1:])] = float(fields[3]) * 1000
             elif kind == "sdc" and fields[1] in ("set_input_delay", "set_output_delay"):
@@ -285,16 +273,245 @@ def read_signoff(folder, corner):
                 table = data["input_delay" if fields[1] == "set_input_delay" else "output_delay"]
                 for side in sides:
                     table.setdefault(port, {})[side] = (clock, value, referenced)
+            elif kind == "sdc" and fields[1] == "set_driving_cell":
+                words = fields[2:]
+                option = {words[index]: words[index + 1] for index in range(len(words) - 2)
+                          if words[index].startswith("-") and not words[index + 1].startswith("-")}
+                data["driving"][words[-1].split(":", 1)[1]] = (
+                    option["-lib_cell"], option.get("-from_pin"), option.get("-pin"),
+                    float(option.get("-input_transition_rise", 0)) * 1000,
+                    float(option.get("-input_transition_fall", 0)) * 1000)
+            elif kind == "sdc" and fields[1] == "set_timing_derate" and ":" not in fields[-1] \
+                    and "-cell_check" not in fields:
+                for side in ("early", "late"):
+                    if f"-{side}" in fields:
+                        data["derate"][side].append(float(fields[-1]))
             elif kind == "slack":
                 side, check, slack, end, start = fields[1], fields[2], float(fields[4]) * 1000, fields[5], fields[6]
                 if check in ("setup", "hold") and "/" not in start:
                     slacks = data["input_slack"].setdefault(start, {})
-                    slacks[check] = min(slacks.get(check, slack), slack)
+                    if slack < slacks.get(check, slack + 1):
+                        slacks[check] = slack
+                        data["input_end"].setdefault(start, {})[check] = end
                 elif check in ("output setup", "output hold") and "/" not in end:
                     data["output_slack"].setdefault(end, {})[check.split()[1]] = slack
+                    data["output_start"].setdefault(end, {})[check.split()[1]] = start
     if not data["clock"] or not data["reference"] or not data["input_slack"]:
         raise RuntimeError(f"{path}: no clocks, references or port slacks")
+    if not data["sink"] or not data["derate"]["early"] or not data["derate"]["late"]:
+        raise RuntimeError(f"{path}: no clock sinks or no global derates")
     return data
+
+
+# Sign-off's path reports: clock drivers and early and late clock arrivals
+REPORT_LINE = re.compile(r"^\s*((?:-?[\d.]+\s+)+)([v^]) (\S+)(?: \((.*)\))?\s*$")
+CLOCK_EDGE = re.compile(r"^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+clock (\S+) \((?:rise|fall) edge\)\s*$")
+
+
+def read_path_reports(folder, corner, signoff):
+    """Each clock's driver delay, early and late, and its reference's half spread between early and late
+    arrival as a share of the mean, from sign-off's setup and hold reports."""
+    ports = {port: clock for clock, sources in signoff["source"].items() for port in sources}
+    registers = {pin: (clock, mean) for (clock, pin), mean in signoff["sink"].items()}
+    drivers = {clock: {"early": [], "late": []} for clock in signoff["clock"]}
+    arrivals = {clock: [] for clock in signoff["clock"]}
+    unit = None
+    for report, sides in (("setup", ("late", "early")), ("hold", ("early", "late"))):
+        text = open(os.path.join(folder, "timing", "func", corner, f"{report}.rpt")).read()
+        for block in text.split("\nStartpoint: ")[1:]:
+            halves = block.split("data arrival time", 1)
+            for half, side in zip(halves if len(halves) == 2 else [], sides):
+                edge, named = None, False
+                for line in half.split("\n"):
+                    match = CLOCK_EDGE.match(line)
+                    if match:
+                        edge = (float(match.group(2)), match.group(3))
+                        period = signoff["clock"].get(edge[1])
+                        if unit is None and report == "setup" and side == "early" and period:
+                            unit = next((scale for scale in (1000.0, 1.0) if abs(edge[0] * scale - period) < 0.01),
+                                        None)
+                        continue
+                    match = REPORT_LINE.match(line)
+                    if not match or edge is None or edge[1] not in drivers:
+                        continue
+                    values = [float(value) for value in match.group(1).split()]
+                    pin = match.group(3)
+                    if match.group(4) == "in" and ports.get(pin) == edge[1] and len(values) >= 2:
+                        drivers[edge[1]][side].append(values[-2])
+                    elif not named and registers.get(pin, ("",))[0] == edge[1]:
+                        arrivals[edge[1]].append((pin, values[-1] - edge[0]))
+                        named = True
+    if unit is None:
+        raise RuntimeError(f"sign-off's setup report at {corner} has no capture edge that tells its time unit")
+    found = {}
+    for clock in signoff["clock"]:
+        if not drivers[clock]["early"] or not drivers[clock]["late"] or not arrivals[clock]:
+            raise RuntimeError(f"sign-off's path reports at {corner} show no driver delay or arrival of {clock}")
+        shares = [(abs(value * unit - registers[pin][1]) / registers[pin][1], pin) for pin, value in arrivals[clock]]
+        own = [share for share, pin in shares if pin == signoff["reference_pin"].get(clock)]
+        found[clock] = {"early": min(drivers[clock]["early"]) * unit, "late": max(drivers[clock]["late"]) * unit,
+                        "spread": max(own) if own else min(shares)[0],
+                        "spread_from": "the reference" if own else f"{len({pin for _, pin in shares})} registers"}
+    return found
+
+
+# Driving cells and port loads, from sign-off's libraries and parasitics
+def signoff_libraries(folder, corner):
+    text = open(os.path.join(folder, "timing", "func", corner, "sta.tcl")).read()
+    match = re.search(r"^set ::so::libs \[list ((?:\"[^\"]*\"\s*)+)\]", text, re.M)
+    if not match:
+        raise RuntimeError(f"{folder}: sign-off's timing script at {corner} names no libraries")
+    return re.findall(r'"([^"]*)"', match.group(1))
+
+
+def read_cells(paths, names):
+    """The named cells' groups and the table templates, from the first library that has each."""
+    cells, templates, wanted = {}, {}, set(names)
+    for path in paths:
+        if not wanted:
+            break
+        text = (gzip.open(path, "rt") if path.endswith(".gz") else open(path)).read()
+        cell = re.compile(r'\bcell\s*\(\s*"?([^"\s)]+)"?\s*\)\s*\{')
+        starts = {match.group(1): match.end() for match in cell.finditer(text)}
+        found = wanted & set(starts)
+        if not found:
+            continue
+        for match in re.finditer(r'lu_table_template\s*\(\s*"?(\w+)"?\s*\)\s*\{([^}]*)\}', text):
+            templates[match.group(1)] = dict(re.findall(r"(variable_\d)\s*:\s*(\w+)", match.group(2)))
+        for name in found:
+            depth, index = 1, starts[name]
+            while depth:
+                index = min(at for at in (text.find("{", index), text.find("}", index)) if at >= 0) + 1
+                depth += 1 if text[index - 1] == "{" else -1
+            # A simple attribute may end at the line without its semicolon (area in ASAP7).
+            body = re.sub(r"(?m)^(\s*\w+\s*:\s*[^;{}\n]*[^;{}\s])\s*$", r"\1;", text[starts[name]:index])
+            cells[name] = parse_group(tokens(body))
+        wanted -= found
+    if wanted:
+        raise RuntimeError(f"no library of sign-off's holds {sorted(wanted)}")
+    return cells, templates
+
+
+def cell_pin(cell, pin):
+    for name, arguments, attributes, groups in cell[1]:
+        if name == "pin" and arguments and arguments[0] == pin:
+            return attributes, groups
+    raise RuntimeError(f"Liberty cell has no pin {pin}")
+
+
+def pin_capacitance(cell, pin):
+    """The low and high ends of an input pin's capacitance, in fF."""
+    attributes, _ = cell_pin(cell, pin)
+    values = [float(attributes[key]) for key in ("capacitance", "rise_capacitance", "fall_capacitance")
+              if key in attributes]
+    ranges = [[float(value) for value in attributes[key][0]] for key in ("rise_capacitance_range",
+                                                                      "fall_capacitance_range") if key in attributes]
+    if not values and not ranges:
+        raise RuntimeError(f"Liberty pin {pin} has no capacitance")
+    return min([low for low, _ in ranges] or values), max([high for _, high in ranges] + values)
+
+
+def numbers(attribute):
+    return [float(value) for value in " ".join(word for part in attribute for word in part).replace(",", " ").split()]
+
+
+def lookup(axis, value):
+    """Index and share between two points, extrapolating past the ends as the timer does."""
+    low = 0 if value <= axis[0] else len(axis) - 2 if value >= axis[-1] else \
+        max(index for index in range(len(axis) - 1) if axis[index] <= value)
+    return low, (value - axis[low]) / (axis[low + 1] - axis[low])
+
+
+def driver_delays(cell, templates, from_pin, to_pin, transitions, load):
+    """The driving cell's delay at a load less at no load, for each output edge, in ps."""
+    _, groups = cell_pin(cell, to_pin)
+    arcs = [group for group in groups if group[0] == "timing" and (from_pin is None or
+                                                                    group[2].get("related_pin") == from_pin)]
+    if not arcs:
+        raise RuntimeError(f"Liberty driving cell has no arc to {to_pin}")
+    sense = arcs[0][2].get("timing_sense", "non_unate")
+    delays = {}
+    for kind, edge in (("cell_rise", "rise"), ("cell_fall", "fall")):
+        table = next((group for group in arcs[0][3] if group[0] == kind), None)
+        if table is None:
+            raise RuntimeError(f"Liberty driving cell has no {kind} table")
+        variables = templates.get(table[1][0], {})
+        if sorted(variables.values()) != ["input_net_transition", "total_output_net_capacitance"]:
+            raise RuntimeError(f"Liberty template {table[1][0]} is not by transition and load")
+        first, second = numbers(table[2]["index_1"]), numbers(table[2]["index_2"])
+        values = numbers(table[2]["values"])
+        if variables["variable_1"] != "input_net_transition":
+            first, second = second, first
+            values = [values[column * len(first) + row] for row in range(len(first)) for column in range(len(second))]
+
+        def at(slew, capacitance):
+            row, down = lookup(first, slew)
+            column, across = lookup(second, capacitance)
+            grid = [[values[(row + step) * len(second) + column + side] for side in (0, 1)] for step in (0, 1)]
+            near = grid[0][0] + across * (grid[0][1] - grid[0][0])
+            far = grid[1][0] + across * (grid[1][1] - grid[1][0])
+            return near + down * (far - near)
+
+        sources = {"positive_unate": [edge], "negative_unate": [{"rise": "fall", "fall": "rise"}[edge]]}.get(
+            sense, ["rise", "fall"])
+        delays[edge] = [at(transitions[source], load) - at(transitions[source], 0.0) for source in sources]
+    return delays
+
+
+def read_port_loads(spef_file, ports):
+    """Total capacitance of each named input port's net, in fF, and its load pins as (cell, pin)."""
+    names, loads, scale, net, mapping = {}, {}, None, None, True
+    with open(spef_file) as handle:
+        for line in handle:
+            if line.startswith("*C_UNIT"):
+                value, unit = line.split()[1:3]
+                scale = float(value) * {"PF": 1000.0, "FF": 1.0}[unit.upper()]
+            elif line.startswith("*D_NET"):
+                net = {"capacitance": float(line.split()[2]), "ports": [], "pins": []}
+                mapping = False
+            elif net is None:
+                if mapping and line.startswith("*") and line[1:2].isdigit():
+                    index, name = line.split(None, 1)
+                    names[index] = name.strip().replace("\\", "")
+            elif line.startswith("*P "):
+                words = line.split()
+                net["ports"].append(names.get(words[1], words[1]).replace("\\", ""))
+            elif line.startswith("*I "):
+                words = line.split()
+                if "*D" not in words:
+                    raise RuntimeError(f"{spef_file}: load {words[1]} without its cell")
+                net["pins"].append((words[words.index("*D") + 1], words[1].rsplit(":", 1)[1]))
+            elif line.startswith("*CAP") or line.startswith("*END"):
+                for port in net["ports"]:
+                    if port in ports:
+                        loads[port] = (net["capacitance"] * scale, net["pins"])
+                net = None
+    if scale is None:
+        raise RuntimeError(f"{spef_file}: no *C_UNIT")
+    return loads
+
+
+def port_drivers(folder, corner, signoff):
+    """Each timed input's driver delay in ps, early at the low end of its load and late at the high end,
+    both underated, as the edge that widens the bound gives them."""
+    ports = {port: driving for port, driving in signoff["driving"].items() if port in signoff["input_slack"]}
+    loads = read_port_loads(os.path.join(folder, "parasitics", f"{corner}.spef"), ports)
+    missing = sorted(set(ports) - set(loads))
+    if missing:
+        raise RuntimeError(f"sign-off's parasitics at {corner} hold no net of {missing[:5]}")
+    names = {driving[0] for driving in ports.values()} | {cell for _, pins in loads.values() for cell, _ in pins}
+    cells, templates = read_cells(signoff_libraries(folder, corner), names)
+    delays = {}
+    for port, (cell, from_pin, to_pin, rise, fall) in ports.items():
+        wire, pins = loads[port]
+        ranges = [pin_capacitance(cells[load_cell], load_pin) for load_cell, load_pin in pins]
+        low, high = wire + sum(low for low, _ in ranges), wire + sum(high for _, high in ranges)
+        transitions = {"rise": rise, "fall": fall}
+        late = driver_delays(cells[cell], templates, from_pin, to_pin or "Y", transitions, high)
+        early = driver_delays(cells[cell], templates, from_pin, to_pin or "Y", transitions, low)
+        delays[port] = {"late": max(max(values) for values in late.values()),
+                        "early": min(min(values) for values in early.values())}
+    return delays
 
 
 def gds_same_but_dates(first, second):
@@ -439,7 +656,10 @@ def bounded_ports(sdc_file):
 def signoff_missing(folder):
     """Why the sign-off folder cannot serve the comparisons, or None."""
     wanted = [os.path.join(folder, "report.json")] + \
-             [os.path.join(folder, "timing", mode, corner, "sta.tsv") for mode in ("func", "shift") for corner in CORNERS]
+             [os.path.join(folder, "timing", mode, corner, "sta.tsv") for mode in ("func", "shift") for corner in CORNERS] + \
+             [os.path.join(folder, "timing", "func", corner, name) for corner in CORNERS
+              for name in ("setup.rpt", "hold.rpt", "sta.tcl")] + \
+             [os.path.join(folder, "parasitics", f"{corner}.spef") for corner in CORNERS]
     absent = [path for path in wanted if not os.path.exists(path)]
     if absent:
         return f"no sign-off of this level ({len(absent)} of its files missing, such as {absent[0]})"
@@ -452,6 +672,25 @@ def not_run(names, reason):
         skipped.append(name)
 
 
+# Bound of the model's port times against sign-off's, in sign-off's own
+# figures. The model has sign-off's parasitics but no derates and no external
+# drivers, and sign-off's budgets count from the reference register's mean
+# clock arrival. Sign-off's time therefore exceeds the model's by
+#   the data port's driver delay, late, less the clock port's, early (setup),
+#     or the clock port's, late, less the data port's, early (hold)
+#   the reference's half spread between its early and late arrival
+#   the derate's share of the capturing register's clock arrival and of the
+#     data path, estimated from the model's time and that arrival
+# Sign-off does not list a data port's driver delay. The timer counts it as
+# the driving cell's delay at the port's load less its delay at no load, so
+# it is read from the cell's Liberty table at the net's total capacitance in
+# sign-off's parasitics, on the edge that widens the bound. The clock drivers
+# and the early and late arrivals come from sign-off's path reports. Where
+# these do not name the reference, the smallest half spread among the
+# registers they name is taken. The setup estimate of the data path keeps the
+# register's setup time. A clock gate's enable has no clock arrival in
+# sign-off's files and counts from the reference. Sign-off lists one path an
+# endpoint, so an input above it is listed, not failed, and an output fails.
 def check_port_times(libraries, signoff_folder, views, report_lines, missing):
     if missing:
         not_run([f"port_times/{corner}/{check}" for corner in CORNERS
@@ -459,10 +698,34 @@ def check_port_times(libraries, signoff_folder, views, report_lines, missing):
         return
     for corner, (_, pins) in libraries.items():
         signoff = read_signoff(signoff_folder, corner)
+        clocks = read_path_reports(signoff_folder, corner, signoff)
+        drivers = port_drivers(signoff_folder, corner, signoff)
+        early, late = min(signoff["derate"]["early"]), max(signoff["derate"]["late"])
         bounded = bounded_ports(os.path.join(views, "sdc", f"pri_func_{corner}.sdc"))
+        arrival = {(clock, pin.rsplit("/", 1)[0]): mean for (clock, pin), mean in signoff["sink"].items()}
+        gated = set()
 
-        def bound(clock, path):
-            return CLOCK_SHARE * signoff["reference"][clock] + DATA_SHARE * max(path, 0.0) + DRIVER_PS
+        def register(clock, pin, port):
+            mean = arrival.get((clock, pin.rsplit("/", 1)[0]))
+            if mean is None:
+                gated.add(port)
+                return signoff["reference"][clock]
+            return mean
+
+        def bound(check, clock, referenced, mean, model, port=None):
+            terms, driver = clocks[clock], drivers.get(port, {"early": 0.0, "late": 0.0})
+            reference = terms["spread"] * signoff["reference"][clock] if referenced else 0.0
+            if check == "setup":
+                arrival_early = (1 - terms["spread"]) * mean
+                path = model + (arrival_early - terms["early"]) / early
+                return driver["late"] * late - terms["early"] / early + reference \
+                    + (1 / early - 1) * arrival_early + (late - 1) * max(path, 0.0)
+            arrival_late = (1 + terms["spread"]) * mean
+            underated = (arrival_late - terms["late"]) / late
+            path = underated - model if check == "hold" else model - underated
+            return terms["late"] / late - driver["early"] * early + reference + (1 - 1 / late) * arrival_late \
+                + (1 - early if check == "hold" else late - 1) * max(path, 0.0)
+
         differences = {"setup": [], "hold": [], "clock_to_output": []}
         unmatched = []
         for port, slacks in signoff["input_slack"].items():
@@ -490,15 +753,15 @@ def check_port_times(libraries, signoff_folder, views, report_lines, missing):
                 model = max(table_values(arcs[timing_type], kind)[1][0]
                             for kind in ("rise_constraint", "fall_constraint")
                             if table_values(arcs[timing_type], kind))
-                reference = signoff["reference"][clock]
-                path = model + reference if check == "setup" else reference - model
-                differences[check].append((model - signoff_time, port, model, signoff_time, bound(clock, path)))
+                capture = register(clock, signoff["input_end"][port][check], port)
+                differences[check].append((model - signoff_time, port, model, signoff_time,
+                                           bound(check, clock, referenced, capture, model, port)))
         for port, slacks in signoff["output_slack"].items():
             delays = signoff["output_delay"].get(port)
             if "setup" not in slacks or not delays:
                 continue
             clock, delay, referenced = delays["max"]
-            arrival = signoff["clock"][clock] + (signoff["reference"][clock] if referenced else 0.0) - delay \
+            arrival_time = signoff["clock"][clock] + (signoff["reference"][clock] if referenced else 0.0) - delay \
                 - signoff["uncertainty"][(clock, "setup")] - slacks["setup"]
             arcs = [group for related_pin, timing_type, group in pins.get(port, {}).get("arcs", [])
                     if related_pin == clock and timing_type == "rising_edge"]
@@ -508,30 +771,43 @@ def check_port_times(libraries, signoff_folder, views, report_lines, missing):
             load = pins[port]["capacitance"] + PORT_LOAD_FF
             model = max(at_load(*table_values(arcs[0], kind), load)
                         for kind in ("cell_rise", "cell_fall") if table_values(arcs[0], kind))
-            differences["clock_to_output"].append((model - arrival, port, model, arrival, bound(clock, model)))
+            launch = register(clock, signoff["output_start"][port]["setup"], port)
+            differences["clock_to_output"].append((model - arrival_time, port, model, arrival_time,
+                                                   bound("clock_to_output", clock, referenced, launch, model)))
 
         for check, rows in differences.items():
             if not rows:
                 item(f"port_times/{corner}/{check}", False, "no port path to compare")
                 continue
-            outside = [row for row in rows if row[0] < -row[4] or (check == "clock_to_output" and row[0] > DRIVER_PS)]
-            above = sorted(row[1] for row in rows if row[0] > DRIVER_PS and row not in outside)
+            outside = [row for row in rows if row[0] < -row[4] or (check == "clock_to_output" and row[0] > 0)]
+            above = sorted(row[1] for row in rows if row[0] > 0 and row not in outside)
             closest = min(rows, key=lambda row: row[4] + row[0])
             mean = sum(row[0] for row in rows) / len(rows)
             item(f"port_times/{corner}/{check}", not outside,
                  f"{len(rows)} ports, model minus sign-off mean {mean:+.1f} ps, from "
                  f"{min(row[0] for row in rows):+.1f} to {max(row[0] for row in rows):+.1f} ps; nearest the lower bound "
                  f"{closest[1]} at {closest[0]:+.1f} ps (bound -{closest[4]:.1f} ps)"
-                 + (f"; {len(above)} more than {DRIVER_PS:.0f} ps above sign-off's listed path ({', '.join(above[:5])})"
-                    if above else "")
+                 + (f"; {len(above)} above sign-off's listed path ({', '.join(above[:5])})" if above else "")
                  + (f"; {len(outside)} outside the band, such as {[row[1] for row in outside[:5]]}" if outside else ""))
-            for difference, port, model, reference, bound in sorted(rows, key=lambda row: -abs(row[0]))[:5]:
+            for difference, port, model, reference, limit in sorted(rows, key=lambda row: row[4] + row[0])[:5]:
+                driver = ""
+                if port in drivers and check != "clock_to_output":
+                    used = drivers[port]["late"] * late if check == "setup" else drivers[port]["early"] * early
+                    driver = f", driver {used:.1f}"
                 report_lines.append(f"  {corner} {check:15s} {port:24s} model {model:8.1f}  sign-off {reference:8.1f}  "
-                                    f"difference {difference:+6.1f} ps  (lower bound -{bound:.1f})")
+                                    f"difference {difference:+6.1f} ps  (lower bound -{limit:.1f}{driver})")
         item(f"port_times/{corner}/paired", not unmatched,
              f"every sign-off port path has its model arc; setup of {' '.join(sorted(bounded))} "
              f"left out, as a set_max_delay bounds it"
              + (f"; {len(unmatched)} have none, such as {unmatched[:5]}" if unmatched else ""))
+        largest = max(value["late"] for value in drivers.values()) * late
+        report_lines.append(
+            f"  {corner} bound terms: derates {early:.2f} and {late:.2f}; "
+            + "; ".join(f"{name} driver {values['early']:.1f} early, {values['late']:.1f} late, reference half "
+                        f"spread {values['spread'] * 100:.2f}% of {signoff['reference'][name]:.1f} ps from "
+                        f"{values['spread_from']}" for name, values in clocks.items())
+            + f"; {len(drivers)} driven inputs, largest driver {largest:.1f} ps late; {len(gated)} ports meet "
+              f"a clock gate or no register and count from the reference")
 
 
 SDC_SLACK_TOLERANCE_PS = 10.0
@@ -751,7 +1027,7 @@ def main():
 
     failed = [result for result in results if not result[1]]
     lines = [f"{'PASS' if passed else 'FAIL'} {name}: {text}" for name, passed, text in results]
-    lines += ["", "Largest port time differences (model minus sign-off):"] + detail
+    lines += ["", "Port times nearest their lower bounds (model minus sign-off):"] + detail
     lines += ["", f"VIEWS CHECK {'FAIL' if failed else 'PASS'}: {len(results) - len(failed)} passed, {len(failed)} failed"
               + (f", of which {len(skipped)} not run" if skipped else "")]
     output = "\n".join(lines) + "\n"
