@@ -305,7 +305,7 @@ The table below compares the models' port times with the port paths of the
 level's whole sign-off, with its clock uncertainty taken off. An input's
 time is read from the worst path that sign-off lists at each register the
 input reaches. Each figure is the model's time minus sign-off's, in ps,
-from the views run of 21 December 2026 (section 8.6).
+from the views of ``make release`` at 6295914 (section 8.6).
 
 .. list-table::
    :header-rows: 1
@@ -314,7 +314,7 @@ from the views run of 21 December 2026 (section 8.6).
    * - Level
      - Corner
      - Input setup, 670 ports
-     - Input hold, 700 to 706 ports
+     - Input hold, 700 to 709 ports
      - Clock to output, 702 ports
    * - ``pri``
      - SS
@@ -333,34 +333,49 @@ from the views run of 21 December 2026 (section 8.6).
      - -4.4 mean, -13.7 to -3.0
    * - ``pri_eco``
      - SS
-     - -43.8 mean, -73.4 to +25.4
-     - -46.5 mean, -54.4 to +0.4
-     - -11.6 mean, -21.0 to -9.0
+     - -44.7 mean, -75.9 to +30.6
+     - -47.8 mean, -54.1 to +1.6
+     - -9.3 mean, -18.9 to -6.9
    * - ``pri_eco``
      - TT
-     - -32.3 mean, -48.7 to +24.7
-     - -35.0 mean, -40.1 to -2.7
-     - -7.3 mean, -17.1 to -5.4
+     - -32.3 mean, -50.3 to +29.2
+     - -35.3 mean, -39.4 to -2.1
+     - -6.4 mean, -15.7 to -4.6
    * - ``pri_eco``
      - FF
-     - -25.8 mean, -36.7 to +16.9
-     - -28.4 mean, -32.0 to -4.3
-     - -5.1 mean, -15.3 to -3.6
+     - -26.5 mean, -37.3 to +20.2
+     - -29.2 mean, -32.2 to -4.2
+     - -3.8 mean, -13.6 to -2.3
 
 The models lie below sign-off because sign-off derates every cell and net
 delay by 5% and counts the external drivers, which the models leave out.
-The views check allows the model to lie below sign-off by 13% of the port
-clock's arrival, 5% of the port's own path and 25 ps for the drivers, and
-above it by 25 ps. The 13% was set as 5% for each of the two clock paths
-and 3% for the parasitics, when the hand-off parasitics left the vias at
-zero ohms. The parasitics now equal sign-off's, so that 3% no longer stands
-for a difference, and the input setup times at SS of three ports lie past
-the bound: ``scan_in[13]`` of ``pri`` by 0.3 ps, and ``flt1_data[107]`` and
-``scan_in[13]`` of ``pri_eco`` by 5.2 and 4.2 ps. These stand as misses of
-the views check, and the bound has not been derived again. The one input
-above sign-off by more than 25 ps, ``hrst_n`` (+34.5 ps on ``pri`` at SS),
-has its worst path to a register whose own worst path starts at another
-port, so sign-off's list does not show it.
+The views check derives its lower bound for each port from sign-off's own
+figures. Sign-off's time exceeds the model's by the data port's driver
+delay less the clock port's (late less early for setup, early less late
+for hold), by the reference register's half spread between its early and
+late arrival, and by the derate's share of the capturing register's clock
+arrival and of the port's own path. Sign-off does not list a data port's
+driver delay, so the check reads the BUFx2 Liberty table at the net's total
+capacitance in sign-off's parasitics. The clock driver's delays and the
+arrivals come from sign-off's path reports. An output must not lie above
+sign-off at all, and an input above sign-off's listed path is listed, not
+failed, because sign-off lists one path an endpoint.
+
+With this bound the input setup times pass at SS on ``pri``, and the
+earlier misses of ``scan_in[13]`` and ``flt1_data[107]`` pass on both
+levels. The input hold times lie past the bound at every corner, at most
+ports by several ps and at ``flt1_data[96]`` by up to 12.2 ps, and some
+setup times by 0.1 to 0.3 ps. Part of this was traced. The
+model is written from an SDC that gives each input its late transition
+only, so its early analysis starts from the late edge (about 1 ps at setup
+and up to 2.5 ps at hold on short port nets). The model times a long port
+net from an ideal ramp, which gives it a longer wire delay than sign-off's
+driven net (about 8 ps on ports of 4 fF or more). The rest of the hold
+difference is not explained by the derivation. These items stand as
+misses of the views check. The one input above sign-off by more than
+25 ps, ``hrst_n`` (+34.5 ps on ``pri`` at SS), has its worst path to a
+register whose own worst path starts at another port, so sign-off's list
+does not show it.
 
 8.4 Stand-alone constraints
 ---------------------------
@@ -607,11 +622,10 @@ compare with sign-off need the level's whole sign-off. Where it is missing,
 each of them fails as not run and the others are still judged.
 
 The table below gives the verdicts of the views checks in ``make release``
-from a clean checkout of commit be7f1bf, each level's views built from that
-run's database and compared with that run's whole sign-off of it. The views
-run of 21 December 2026 with the views scripts of commit 9d0cb04, on the
-databases of ``make signoff`` at 87c293a, gave the same verdicts and
-figures.
+from a clean checkout of commit 6295914, each level's views built from that
+run's database and compared with that run's whole sign-off of it. The
+frozen database and its sign-off are release 1.0's, so the ``pri`` figures
+are those that the same check gives on release 1.0's views.
 
 .. list-table::
    :header-rows: 1
@@ -620,27 +634,28 @@ figures.
    * - Level
      - Passed
      - Failed
-     - Failed item
+     - Failed items
    * - ``pri``
-     - 53
-     - 1
-     - ``port_times/SS/setup``: ``scan_in[13]`` at -66.9 ps against its
-       bound of -66.6 ps
+     - 49
+     - 5
+     - Input hold at SS, TT and FF (479, 263 and 249 ports past the bound,
+       worst ``flt1_data[96]`` by 11.0, 10.4 and 7.9 ps), input setup at TT
+       and FF (``flt2_data[11]`` by 0.1 ps, ``scan_in[16]`` by 0.3 ps)
    * - ``pri_eco``
-     - 53
-     - 1
-     - ``port_times/SS/setup``: ``flt1_data[107]`` at -73.4 ps and
-       ``scan_in[13]`` at -72.4 ps, against -68.2 ps
+     - 48
+     - 6
+     - Input hold at SS, TT and FF (525, 286 and 229 ports, worst
+       ``flt1_data[96]`` by 12.2, 11.1 and 9.0 ps), input setup at SS, TT
+       and FF (``scan_in[0]``, ``flt1_data[3]`` and ``scan_in[0]``, each by
+       0.3 ps)
 
-Both misses come from the bound of section 8.3 and stand in
-signoff/pending as ``views_check_pri`` and ``views_check_pri_eco``. Every
-other item passes, the worst slacks and SI-pin slacks of the fresh sessions
-equal sign-off's within 0.1 ps, and the pin order files of the two levels
-are equal (``make pin-order-compare``). The views run before the via
-resistances were added, on the same databases, read the ECO's worst
-functional setup slack 13.2 ps better than sign-off at SS and 10.2 ps better
-at FF, which failed the slack tolerance of 10 ps, whereas every port time
-then lay within its bound.
+The misses come from the bound of section 8.3 and the models' causes
+given there, and stand in signoff/pending as ``views_check_pri`` and
+``views_check_pri_eco``. Every other item passes, the worst slacks and
+SI-pin slacks of the fresh sessions equal sign-off's within 0.1 ps, and the
+pin order files of the two levels are equal (``make pin-order-compare``).
+Release 1.0's check, with a fixed 25 ps driver term in place of the derived
+one, passed 53 of 54 items at each level.
 
 Each check is seen to fail on a bad input from ``tests/cases``, as the table
 below shows.
@@ -699,53 +714,55 @@ they are estimates.
    * - Setup func SS / FF
      - +107.0 / +276.9
      - +86.4 / +269.3
-     - +12.4 / +243.9
-     - +32.3 / +250.5
+     - +7.9 / +247.8
+     - +22.0 / +254.4
    * - Hold func SS / FF
      - +13.1 / +4.0
      - +14.0 / +4.7
-     - +42.6 / +14.2
-     - +41.7 / +14.0
+     - +28.5 / +7.5
+     - +29.5 / +5.3
    * - Setup shift SS / FF
      - +5633.8 / +5805.0
      - +5610.4 / +5794.6
-     - +5634.1 / +5798.6
-     - +5653.6 / +5807.7
+     - +5638.5 / +5801.1
+     - +5660.1 / +5808.5
    * - Hold shift SS / FF
      - +13.1 / +4.0
      - +14.0 / +4.7
-     - +42.6 / +14.2
-     - +41.7 / +14.0
+     - +28.5 / +7.5
+     - +29.5 / +5.3
    * - clk insertion, skew (SS)
      - 274.4, 44.3
      - 282.4, 45.5
-     - 282.5, 46.3
-     - 274.4, 45.0
+     - 290.3, 43.7
+     - 281.8, 42.4
    * - Static IR drop VDD / VSS
      - 1.38% / 1.39%
      - 1.38% / 1.40%
-     - 1.40% / 1.41%
+     - 1.39% / 1.41%
      - 1.39% / 1.41%
    * - Run
-     - ``make release`` at be7f1bf, sign-off of ``pri``
+     - ``make release`` at 6295914, sign-off of ``pri``
      - ``signoff run signoff/pri.toml -D rcx=...`` at e73fec5, timing, power
        and ir only
-     - ``make release`` at be7f1bf, sign-off of ``pri_eco``
-     - ``signoff run signoff/pri_eco.toml -D rcx=...`` on the layout of
-       87c293a, timing, power and ir only
+     - ``make release`` at 6295914, sign-off of ``pri_eco``
+     - ``signoff run signoff/pri_eco.toml -D rcx=... --only slack,power,ir``
+       on the ECO layout of 54ff5c4
 
-The two partial runs ended at their time-out after the ir check, so their
-clocks, sdc and exceptions checks did not finish. Their slacks are read from
-the timing reports that sign-off wrote, and clk insertion and skew at the
-other RC set come from the project's clock report on the flow's extraction
-(``make eco-rc-table``).
+The frozen database at the updated RC is release 1.0's run, since the
+frozen layout has not changed. That partial run ended at its time-out after
+the ir check, so its clocks, sdc and exceptions checks did not finish, and
+its slacks are read from the timing reports that sign-off wrote. The ECO at
+the installed RC ran only the slack, power and ir checks, which passed. clk
+insertion and skew at the other RC set come from the project's clock report
+on the flow's extraction (``make eco-rc-table``).
 
 9.2 Clock latency to the port registers
 ---------------------------------------
 
 The port budgets count from the mean clock arrival at the block's
 registers. The table below gives the arrival that sign-off counts from at
-each corner, in make release at be7f1bf, from the block's clock pin. The
+each corner, in make release at 6295914, from the block's clock pin. The
 chip's tree should deliver each clock to the block's neighbours this much
 after it reaches the block's pin.
 
@@ -768,11 +785,11 @@ after it reaches the block's pin.
      - 89.9 ps
      - 73.5 ps
    * - ``pri_eco``
-     - 266.5 ps
-     - 207.5 ps
-     - 176.2 ps
-     - 125.0 ps
-     - 93.5 ps
+     - 266.4 ps
+     - 207.6 ps
+     - 176.4 ps
+     - 125.2 ps
+     - 93.6 ps
      - 75.9 ps
 
 9.3 IR drop share
@@ -795,8 +812,8 @@ to the M9 pins.
      - Left to the chip's grid
    * - ``pri_eco``
      - VDD
-     - 1.40% (8.8 mV)
-     - 1.60% (10.1 mV)
+     - 1.39% (8.8 mV)
+     - 1.61% (10.1 mV)
    * - ``pri_eco``
      - VSS
      - 1.41% (8.9 mV)
@@ -810,7 +827,7 @@ to the M9 pins.
      - 1.39% (8.8 mV)
      - 1.61% (10.1 mV)
 
-The figures come from ``make release`` at be7f1bf and rest on the SRAM
+The figures come from ``make release`` at 6295914 and rest on the SRAM
 power of the specification, so they are estimates. The chip's grid
 analysis must include the block's M9 straps from its own connections to
 them, because the block's figure assumes that every point of a strap is at
@@ -859,13 +876,18 @@ The list below gives what the results rest on and what sign-off left out.
   against the netlist.
 * Equivalence is proved with ``scan_en`` at 0, so the scan muxes are
   checked by the scan shift simulation of every chain, not by the proof.
-* The timing models' input setup times at SS lie up to 73.4 ps below
-  sign-off's port paths, past the views check's bound on three ports of the
-  two levels (section 8.6). The models leave out the derates and the
-  external drivers, so the chip must apply its own.
+* The timing models' input times lie up to 75.9 ps (setup) and 54.1 ps
+  (hold) below sign-off's port paths. The input hold times lie past the
+  views check's derived bound at every corner, and some setup times by
+  0.1 to 0.3 ps (sections 8.3 and 8.6). The models leave out the derates
+  and the external drivers, so the chip must apply its own.
 * The timing models hold the late clock-to-output only, so a hold check at
   a receiving register is optimistic by the block's early to late spread.
-* ``pri_eco`` adds and resizes 21.74% of the frozen database's logic
+* ``pri_eco`` adds and resizes 14.92% of the frozen database's logic
   instances, against the specification's 5%. The cells that replace the
   banned functions alone add 12.2%, so the design is not signed off on
   that item.
+* ``pri_eco`` keeps at least 4 ps of hold slack at FF, the frozen
+  database's worst, in place of release 1.0's 14 ps, because its hold
+  buffers are single BUFx2 with hold repaired only where an endpoint
+  missed. At the installed RC its worst FF hold is +5.3 ps.

@@ -126,6 +126,36 @@ record of each run that decided something is named in the last column.
      - 0
      - 15790 / 20171
      - Release 1.0 from a clean checkout
+   * - 11
+     - working tree before 54ff5c4
+     - ECO run 1.1-A (aims 13 and 7 ps), round 2, fill, parasitics
+     - +13.4
+     - 0
+     - +8.3 (FF)
+     - 12, 5, 5 edges
+     - 0
+     - 19823
+     - ECO of release 1.1
+   * - 12
+     - 54ff5c4, 6cfc868
+     - make eco (run 1.1-B, aims 8 and 5 ps), whole recorded sign-off of pri_eco
+     - +7.9 (sign-off; flow +7.9)
+     - 0
+     - +7.5 (FF)
+     - 12, 4, 1 edges
+     - 0
+     - 19618
+     - ECO of release 1.1
+   * - 13
+     - 6295914
+     - make release from a clean checkout, both levels: rebuild, whole sign-off of each with the release bars, views and their checks
+     - +107.0 / +7.9
+     - 0
+     - +4.0 / +7.5 (FF)
+     - 0 / 12, 4, 1 edges
+     - 0
+     - 15790 / 19618
+     - Release 1.1 from a clean checkout
 
 Rows 1 to 3 give the flow's own timing read; row 4 gives sign-off's figures
 of the same layout as row 3. Rows 5 to 8 are runs of the kit-update ECO on
@@ -138,6 +168,13 @@ sign-off, and row 10 repeats every figure of row 9. Their cell area is
 sign-off's cell_area_um2; the
 flow's design area less the macros gives 15949 um2, as in row 3. Which cells
 make the 159 um2 between the two counts was not looked into.
+
+Rows 11 and 12 are release 1.1's ECO runs, timed with the ECO's extraction
+with the via resistances, which reads sign-off's worst endpoints within
+1 ps. Their overflow lists each of the ECO's three global routes. Row 11's
+cell area is the flow's design area less the macros, and row 12 gives
+sign-off's (the flow's gives 19777 um2). Row 13 gives both levels as pri /
+pri_eco, from sign-off.
 
 runs/signoff.csv is generated: the whole sign-off run of ``make signoff``
 writes it (``signoff run signoff/pri.toml --record``), and the sign-off
