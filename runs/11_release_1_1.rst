@@ -176,6 +176,15 @@ the same check gives on release 1.0's views. The misses, the ECO's 14.92%
 and the port-time items of the views checks, stand in signoff/pending with
 their causes, and the make target reports them without failing.
 
+After the run, the views checks' bad inputs were run on its views of both
+levels (``make views-check-bad``, ``views-check-bad-model`` and
+``views-check-bad-shift`` with ``VIEWS_LEVEL=pri`` and ``pri_eco`` in the
+release clone). Each target passed, so the derived check still fails on
+each bad input: the renamed LEF pin fails ``ports/lef``, the slow model in
+the fast slot fails ``port_times/FF/clock_to_output`` on all 702 ports
+(+121.7 to +244.6 ps on ``pri``), and the shifted slacks fail both
+``shift_paths/SS`` items.
+
 4 Figures
 =========
 
