@@ -171,11 +171,89 @@ set channel [open $views_dir/work/pri_${mode}_${corner}_model.sdc w]
 foreach line [split $text \n] {
   if {![string match set_driving_cell* $line]} { puts $channel $line }
 }
-puts $channel "# Transitions of the replaced driving cells, in ps"
+puts $channel "# Transitions of the replaced driving cells, early and late, in ps"
 foreach port [lsort [lmap port [all_inputs] { get_full_name $port }]] {
-  set rise [get_property [get_ports $port] slew_max_rise]
-  set fall [get_property [get_ports $port] slew_max_fall]
-  puts $channel [format "set_input_transition -rise %.3f \[get_ports {%s}\]" $rise $port]
-  puts $channel [format "set_input_transition -fall %.3f \[get_ports {%s}\]" $fall $port]
+  foreach edge {rise fall} {
+    foreach side {min max} {
+      set slew [get_property [get_ports $port] slew_${side}_$edge]
+      puts $channel [format "set_input_transition -$edge -$side %.3f \[get_ports {%s}\]" $slew $port]
+    }
+  }
 }
 close $channel
+
+# ---------------------------------------------------------------------------
+# Port times
+# ---------------------------------------------------------------------------
+# The timing model's writer sets the derates aside and times each input
+# from an ideal ramp at its pin, so its arcs lie below sign-off's. This
+# session times as sign-off does, and the worst slack of every port, edge
+# and check goes into a table from which the models' arcs are raised. The
+# timer adds an input's driving cell on the wires to its loads, so the
+# arrival past the driver is read at the loads. Each load's required time
+# is kept, and the port's is the least (setup) or greatest (hold) of them.
+# The clock ports' arrivals are read at their loads too.
+proc pin_times {pin edge side} {
+  set arrival [get_property $pin arrival_${side}_$edge]
+  set slack   [get_property $pin slack_${side}_$edge]
+  if {![string is double -strict $arrival] || ![string is double -strict $slack]} { return {} }
+  return [list $arrival $slack]
+}
+
+if {$mode eq "func"} {
+  set channel [open $views_dir/work/port_times_${mode}_$corner.tsv w]
+  puts $channel [join {kind port clock edge check slack arrival_port arrival_pin load} \t]
+  set top [sta::top_instance]
+
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+      set loads [get_pins -of_objects [get_nets [get_full_name $source]] -filter "direction == input"]
+      set early [tcl::mathfunc::min {*}[lmap pin $loads { get_property $pin arrival_min_rise }]]
+      set late  [tcl::mathfunc::max {*}[lmap pin $loads { get_property $pin arrival_max_rise }]]
+      puts $channel [join [list clock [get_full_name $source] [get_name $clock] rise setup 0 0 $early -] \t]
+      puts $channel [join [list clock [get_full_name $source] [get_name $clock] rise hold 0 0 $late -] \t]
+    }
+  }
+  foreach clock {clk hclk} {
+    set words [set ::${clock}_reference]
+    set pin [lindex $words [lsearch -exact $words -reference_pin]+1]
+    foreach {check side} {setup min hold max} {
+      puts $channel [join [list reference [get_full_name $pin] $clock rise $check 0 0 \
+        [get_property $pin arrival_${side}_rise] -] \t]
+    }
+  }
+
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name in $clock_ports} continue
+    set port_pin [$top find_pin $name]
+    foreach load [get_pins -quiet -of_objects [get_nets -quiet $name] -filter "direction == input"] {
+      foreach edge {rise fall} {
+        foreach {check side} {setup max hold min} {
+          set times [pin_times $load $edge $side]
+          if {![llength $times]} continue
+          lassign $times arrival slack
+          puts $channel [join [list input $name - $edge $check $slack \
+            [get_property $port_pin arrival_${side}_$edge] $arrival [get_full_name $load]] \t]
+        }
+      }
+    }
+  }
+
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    set port_pin [$top find_pin $name]
+    foreach edge {rise fall} {
+      foreach {check side} {setup max hold min} {
+        set times [pin_times $port_pin $edge $side]
+        if {![llength $times]} continue
+        lassign $times arrival slack
+        puts $channel [join [list output $name - $edge $check $slack $arrival $arrival -] \t]
+      }
+    }
+  }
+  close $channel
+  puts "wrote $views_dir/work/port_times_${mode}_$corner.tsv"
+}

@@ -2,7 +2,7 @@
 # views.mk   Hand-off views of a level's final database
 # ---------------------------------------------------------------------------
 # make views VIEWS_LEVEL=pri|pri_eco [VIEWS_DIR=...] [VIEWS_SIGNOFF=...]
-.PHONY: views views-check views-check-bad views-check-bad-model views-check-bad-shift views-sdc-check \
+.PHONY: views views-check views-check-bad views-check-bad-model views-check-bad-hold views-check-bad-shift views-sdc-check \
         views-sdc-check-bad views-sdc-check-bad-shift \
         pin-order-check pin-order-check-bad pin-order-compare pin-order-compare-bad
 
@@ -63,7 +63,8 @@ VIEWS_FILES = \
   $(VIEWS_DIR)/netlist/pri.v \
   $(VIEWS_DIR)/netlist/pri_physical.v \
   $(VIEWS_DIR)/pins/pri_pins.tsv \
-  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/spef/pri_$(corner).spef $(VIEWS_DIR)/lib/pri_$(corner).lib) \
+  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/spef/pri_$(corner).spef $(VIEWS_DIR)/lib/pri_$(corner).lib \
+    $(VIEWS_DIR)/lib/pri_$(corner)_early.lib) \
   $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/sdc/pri_$(mode)_$(corner).sdc))
 
 views: $(VIEWS_DIR)/MANIFEST
@@ -101,14 +102,24 @@ $(VIEWS_DIR)/spef/pri_$(1).spef: $(VIEWS_DIR)/work/extracted.spef
 	@mkdir -p $$(dir $$@)
 	cp $$< $$@
 
-$(VIEWS_DIR)/lib/pri_$(1).lib: $(VIEWS_DIR)/work/pri_func_$(1)_model.sdc $(VIEWS_DIR)/netlist/pri.v \
-                               $(VIEWS_DIR)/spef/pri_$(1).spef flow/7_3_liberty.tcl $(FLOW_COMMON)
+$(VIEWS_DIR)/work/pri_$(1)_raw.lib: $(VIEWS_DIR)/work/pri_func_$(1)_model.sdc $(VIEWS_DIR)/netlist/pri.v \
+                                    $(VIEWS_DIR)/spef/pri_$(1).spef flow/7_3_liberty.tcl $(FLOW_COMMON)
 	$$(call views_run,$(VIEWS_ENV) VIEWS_CORNER=$(1) VIEWS_SPEF=$(VIEWS_DIR)/spef/pri_$(1).spef \
 	  $(RUN_OPENROAD) flow/7_3_liberty.tcl,7_3_liberty_$(1))
+
+# The writer's arcs are raised to sign-off's port times, and an early
+# model is written beside the late one.
+$(VIEWS_DIR)/lib/pri_$(1).lib $(VIEWS_DIR)/lib/pri_$(1)_early.lib $(VIEWS_DIR)/reports/margins_$(1).tsv &: \
+    $(VIEWS_DIR)/work/pri_$(1)_raw.lib $(VIEWS_DIR)/work/port_times_func_$(1).tsv $(VIEWS_DIR)/sdc/pri_func_$(1).sdc \
+    scripts/model_margins.py
+	@mkdir -p $(VIEWS_DIR)/lib $(VIEWS_DIR)/reports
+	$$(call views_run,$(RUN_VIEWS_PY) scripts/model_margins.py $$(wordlist 1,3,$$^) $(VIEWS_DIR)/lib/pri_$(1).lib \
+	  $(VIEWS_DIR)/lib/pri_$(1)_early.lib $(VIEWS_DIR)/reports/margins_$(1).tsv,model_margins_$(1))
 endef
 
 define views_mode_corner
-$(VIEWS_DIR)/sdc/pri_$(1)_$(2).sdc $(VIEWS_DIR)/work/pri_$(1)_$(2)_model.sdc &: $(VIEWS_DIR)/netlist/pri.v \
+$(VIEWS_DIR)/sdc/pri_$(1)_$(2).sdc $(VIEWS_DIR)/work/pri_$(1)_$(2)_model.sdc \
+$(if $(filter func,$(1)),$(VIEWS_DIR)/work/port_times_func_$(2).tsv) &: $(VIEWS_DIR)/netlist/pri.v \
     $(VIEWS_DIR)/spef/pri_$(2).spef flow/7_2_sdc.tcl $(SDC_FILES) $(FLOW_COMMON)
 	$$(call views_run,$(VIEWS_ENV) VIEWS_CORNER=$(2) VIEWS_MODE=$(1) VIEWS_SPEF=$(VIEWS_DIR)/spef/pri_$(2).spef \
 	  $(RUN_OPENROAD) flow/7_2_sdc.tcl,7_2_sdc_$(1)_$(2))
@@ -180,7 +191,16 @@ views-check-bad-model: $(VIEWS_DIR)/MANIFEST
 	$(RUN_VIEWS_PY) tests/cases/views_bad_model.py $(VIEWS_DIR)/lib $(VIEWS_DIR)/bad/lib
 	@$(VIEWS_CHECK) --lib-dir $(VIEWS_DIR)/bad/lib --report $(VIEWS_DIR)/bad/check_views_model.txt; status=$$?; \
 	  grep -E '^(FAIL port_times|VIEWS CHECK)' $(VIEWS_DIR)/bad/check_views_model.txt; \
-	  [ $$status -eq 1 ] && grep -Eq '^FAIL port_times/FF/clock_to_output: [0-9]+ ports' $(VIEWS_DIR)/bad/check_views_model.txt
+	  [ $$status -eq 1 ] && grep -Eq '^FAIL port_times/FF/clock_to_output_early: [0-9]+ ports' $(VIEWS_DIR)/bad/check_views_model.txt
+
+# The check must fail on models with one input's SS hold lowered by 5 ps.
+views-check-bad-hold: $(VIEWS_DIR)/MANIFEST
+	@mkdir -p $(VIEWS_DIR)/bad
+	$(RUN_VIEWS_PY) tests/cases/views_bad_hold.py $(VIEWS_DIR)/lib $(VIEWS_DIR)/bad/lib_hold
+	@$(VIEWS_CHECK) --lib-dir $(VIEWS_DIR)/bad/lib_hold --report $(VIEWS_DIR)/bad/check_views_hold.txt; status=$$?; \
+	  grep -E '^(FAIL port_times|VIEWS CHECK)' $(VIEWS_DIR)/bad/check_views_hold.txt; \
+	  [ $$status -eq 1 ] && grep '^FAIL port_times/SS/hold:' $(VIEWS_DIR)/bad/check_views_hold.txt \
+	    | grep -qF "; 1 below the bound, such as ['flt1_data[96]']"
 
 # The fresh session must refuse an SDC that leaves one input without a delay.
 views-sdc-check-bad: $(VIEWS_DIR)/sdc/pri_func_SS.sdc scripts/check_sdc.tcl

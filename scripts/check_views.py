@@ -8,15 +8,13 @@
 Exit 0 when every item passes, 1 when one fails, 2 when the check cannot run.
 """
 import argparse
-import glob
-import gzip
 import hashlib
 import json
+import math
 import os
 import re
 import subprocess
 import sys
-import tempfile
 import tomllib
 
 import numpy
@@ -246,9 +244,8 @@ def at_load(axis, values, load):
 def read_signoff(folder, corner):
     """Sign-off's functional-mode port paths at one corner, in ps."""
     path = os.path.join(folder, "timing", "func", corner, "sta.tsv")
-    data = {"clock": {}, "source": {}, "reference": {}, "reference_pin": {}, "uncertainty": {}, "input_delay": {},
-            "output_delay": {}, "input_slack": {}, "input_end": {}, "output_slack": {}, "output_start": {},
-            "sink": {}, "driving": {}, "derate": {"early": [], "late": []}}
+    data = {"clock": {}, "source": {}, "uncertainty": {}, "input_delay": {}, "output_delay": {}, "load": {},
+            "input_slack": {}, "output_slack": {}}
     with open(path) as handle:
         for line in handle:
             fields = line.rstrip("\n").split("\t")
@@ -256,11 +253,6 @@ def read_signoff(folder, corner):
             if kind == "clock":
                 data["clock"][fields[1]] = float(fields[2]) * 1000
                 data["source"][fields[1]] = [name for name in fields[4:] if name]
-            elif kind == "reference":
-                data["reference"][fields[1]] = float(fields[3]) * 1000
-                data["reference_pin"][fields[1]] = fields[2]
-            elif kind == "sink":
-                data["sink"][(fields[1], fields[2])] = float(fields[3]) * 1000
             elif kind == "sdc" and fields[1] == "set_clock_uncertainty":
                 data["uncertainty"][(fields[4], fields[2][1:])] = float(fields[3]) * 1000
             elif kind == "sdc" and fields[1] in ("set_input_delay", "set_output_delay"):
@@ -273,55 +265,38 @@ def read_signoff(folder, corner):
                 table = data["input_delay" if fields[1] == "set_input_delay" else "output_delay"]
                 for side in sides:
                     table.setdefault(port, {})[side] = (clock, value, referenced)
-            elif kind == "sdc" and fields[1] == "set_driving_cell":
-                words = fields[2:]
-                option = {words[index]: words[index + 1] for index in range(len(words) - 2)
-                          if words[index].startswith("-") and not words[index + 1].startswith("-")}
-                data["driving"][words[-1].split(":", 1)[1]] = (
-                    option["-lib_cell"], option.get("-from_pin"), option.get("-pin"),
-                    float(option.get("-input_transition_rise", 0)) * 1000,
-                    float(option.get("-input_transition_fall", 0)) * 1000)
-            elif kind == "sdc" and fields[1] == "set_timing_derate" and ":" not in fields[-1] \
-                    and "-cell_check" not in fields:
-                for side in ("early", "late"):
-                    if f"-{side}" in fields:
-                        data["derate"][side].append(float(fields[-1]))
+            elif kind == "sdc" and fields[1] == "set_load" and fields[2] == "-pin_load":
+                data["load"][fields[-1].split(":", 1)[1]] = float(fields[3])
             elif kind == "slack":
-                side, check, slack, end, start = fields[1], fields[2], float(fields[4]) * 1000, fields[5], fields[6]
+                check, slack, end, start = fields[2], float(fields[4]) * 1000, fields[5], fields[6]
                 if check in ("setup", "hold") and "/" not in start:
                     slacks = data["input_slack"].setdefault(start, {})
-                    if slack < slacks.get(check, slack + 1):
-                        slacks[check] = slack
-                        data["input_end"].setdefault(start, {})[check] = end
+                    slacks[check] = min(slack, slacks.get(check, slack))
                 elif check in ("output setup", "output hold") and "/" not in end:
-                    data["output_slack"].setdefault(end, {})[check.split()[1]] = slack
-                    data["output_start"].setdefault(end, {})[check.split()[1]] = start
-    if not data["clock"] or not data["reference"] or not data["input_slack"]:
-        raise RuntimeError(f"{path}: no clocks, references or port slacks")
-    if not data["sink"] or not data["derate"]["early"] or not data["derate"]["late"]:
-        raise RuntimeError(f"{path}: no clock sinks or no global derates")
+                    slacks = data["output_slack"].setdefault(end, {})
+                    slacks[check.split()[1]] = min(slack, slacks.get(check.split()[1], slack))
+    if not data["clock"] or not data["input_slack"] or not data["output_slack"] or not data["load"]:
+        raise RuntimeError(f"{path}: no clocks, port slacks or output loads")
     return data
 
 
-# Sign-off's path reports: clock drivers and early and late clock arrivals
+# Sign-off's path reports: the clock ports' driver delays
 REPORT_LINE = re.compile(r"^\s*((?:-?[\d.]+\s+)+)([v^]) (\S+)(?: \((.*)\))?\s*$")
 CLOCK_EDGE = re.compile(r"^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+clock (\S+) \((?:rise|fall) edge\)\s*$")
 
 
-def read_path_reports(folder, corner, signoff):
-    """Each clock's driver delay, early and late, and its reference's half spread between early and late
-    arrival as a share of the mean, from sign-off's setup and hold reports."""
+def clock_drivers(folder, corner, signoff):
+    """Each clock port's driver delay in ps as sign-off's reports give it, early from the launching
+    clock of a setup path and the capturing clock of a hold path, late the other way round."""
     ports = {port: clock for clock, sources in signoff["source"].items() for port in sources}
-    registers = {pin: (clock, mean) for (clock, pin), mean in signoff["sink"].items()}
     drivers = {clock: {"early": [], "late": []} for clock in signoff["clock"]}
-    arrivals = {clock: [] for clock in signoff["clock"]}
     unit = None
     for report, sides in (("setup", ("late", "early")), ("hold", ("early", "late"))):
         text = open(os.path.join(folder, "timing", "func", corner, f"{report}.rpt")).read()
         for block in text.split("\nStartpoint: ")[1:]:
             halves = block.split("data arrival time", 1)
             for half, side in zip(halves if len(halves) == 2 else [], sides):
-                edge, named = None, False
+                edge = None
                 for line in half.split("\n"):
                     match = CLOCK_EDGE.match(line)
                     if match:
@@ -332,186 +307,17 @@ def read_path_reports(folder, corner, signoff):
                                         None)
                         continue
                     match = REPORT_LINE.match(line)
-                    if not match or edge is None or edge[1] not in drivers:
-                        continue
-                    values = [float(value) for value in match.group(1).split()]
-                    pin = match.group(3)
-                    if match.group(4) == "in" and ports.get(pin) == edge[1] and len(values) >= 2:
-                        drivers[edge[1]][side].append(values[-2])
-                    elif not named and registers.get(pin, ("",))[0] == edge[1]:
-                        arrivals[edge[1]].append((pin, values[-1] - edge[0]))
-                        named = True
+                    if match and edge and match.group(4) == "in" and ports.get(match.group(3)) == edge[1]:
+                        values = [float(value) for value in match.group(1).split()]
+                        if len(values) >= 2:
+                            drivers[edge[1]][side].append(values[-2])
     if unit is None:
         raise RuntimeError(f"sign-off's setup report at {corner} has no capture edge that tells its time unit")
-    found = {}
-    for clock in signoff["clock"]:
-        if not drivers[clock]["early"] or not drivers[clock]["late"] or not arrivals[clock]:
-            raise RuntimeError(f"sign-off's path reports at {corner} show no driver delay or arrival of {clock}")
-        shares = [(abs(value * unit - registers[pin][1]) / registers[pin][1], pin) for pin, value in arrivals[clock]]
-        own = [share for share, pin in shares if pin == signoff["reference_pin"].get(clock)]
-        found[clock] = {"early": min(drivers[clock]["early"]) * unit, "late": max(drivers[clock]["late"]) * unit,
-                        "spread": max(own) if own else min(shares)[0],
-                        "spread_from": "the reference" if own else f"{len({pin for _, pin in shares})} registers"}
-    return found
-
-
-# Driving cells and port loads, from sign-off's libraries and parasitics
-def signoff_libraries(folder, corner):
-    text = open(os.path.join(folder, "timing", "func", corner, "sta.tcl")).read()
-    match = re.search(r"^set ::so::libs \[list ((?:\"[^\"]*\"\s*)+)\]", text, re.M)
-    if not match:
-        raise RuntimeError(f"{folder}: sign-off's timing script at {corner} names no libraries")
-    return re.findall(r'"([^"]*)"', match.group(1))
-
-
-def read_cells(paths, names):
-    """The named cells' groups and the table templates, from the first library that has each."""
-    cells, templates, wanted = {}, {}, set(names)
-    for path in paths:
-        if not wanted:
-            break
-        text = (gzip.open(path, "rt") if path.endswith(".gz") else open(path)).read()
-        cell = re.compile(r'\bcell\s*\(\s*"?([^"\s)]+)"?\s*\)\s*\{')
-        starts = {match.group(1): match.end() for match in cell.finditer(text)}
-        found = wanted & set(starts)
-        if not found:
-            continue
-        for match in re.finditer(r'lu_table_template\s*\(\s*"?(\w+)"?\s*\)\s*\{([^}]*)\}', text):
-            templates[match.group(1)] = dict(re.findall(r"(variable_\d)\s*:\s*(\w+)", match.group(2)))
-        for name in found:
-            depth, index = 1, starts[name]
-            while depth:
-                index = min(at for at in (text.find("{", index), text.find("}", index)) if at >= 0) + 1
-                depth += 1 if text[index - 1] == "{" else -1
-            # A simple attribute may end at the line without its semicolon (area in ASAP7).
-            body = re.sub(r"(?m)^(\s*\w+\s*:\s*[^;{}\n]*[^;{}\s])\s*$", r"\1;", text[starts[name]:index])
-            cells[name] = parse_group(tokens(body))
-        wanted -= found
-    if wanted:
-        raise RuntimeError(f"no library of sign-off's holds {sorted(wanted)}")
-    return cells, templates
-
-
-def cell_pin(cell, pin):
-    for name, arguments, attributes, groups in cell[1]:
-        if name == "pin" and arguments and arguments[0] == pin:
-            return attributes, groups
-    raise RuntimeError(f"Liberty cell has no pin {pin}")
-
-
-def pin_capacitance(cell, pin):
-    """The low and high ends of an input pin's capacitance, in fF."""
-    attributes, _ = cell_pin(cell, pin)
-    values = [float(attributes[key]) for key in ("capacitance", "rise_capacitance", "fall_capacitance")
-              if key in attributes]
-    ranges = [[float(value) for value in attributes[key][0]] for key in ("rise_capacitance_range",
-                                                                      "fall_capacitance_range") if key in attributes]
-    if not values and not ranges:
-        raise RuntimeError(f"Liberty pin {pin} has no capacitance")
-    return min([low for low, _ in ranges] or values), max([high for _, high in ranges] + values)
-
-
-def numbers(attribute):
-    return [float(value) for value in " ".join(word for part in attribute for word in part).replace(",", " ").split()]
-
-
-def lookup(axis, value):
-    """Index and share between two points, extrapolating past the ends as the timer does."""
-    low = 0 if value <= axis[0] else len(axis) - 2 if value >= axis[-1] else \
-        max(index for index in range(len(axis) - 1) if axis[index] <= value)
-    return low, (value - axis[low]) / (axis[low + 1] - axis[low])
-
-
-def driver_delays(cell, templates, from_pin, to_pin, transitions, load):
-    """The driving cell's delay at a load less at no load, for each output edge, in ps."""
-    _, groups = cell_pin(cell, to_pin)
-    arcs = [group for group in groups if group[0] == "timing" and (from_pin is None or
-                                                                    group[2].get("related_pin") == from_pin)]
-    if not arcs:
-        raise RuntimeError(f"Liberty driving cell has no arc to {to_pin}")
-    sense = arcs[0][2].get("timing_sense", "non_unate")
-    delays = {}
-    for kind, edge in (("cell_rise", "rise"), ("cell_fall", "fall")):
-        table = next((group for group in arcs[0][3] if group[0] == kind), None)
-        if table is None:
-            raise RuntimeError(f"Liberty driving cell has no {kind} table")
-        variables = templates.get(table[1][0], {})
-        if sorted(variables.values()) != ["input_net_transition", "total_output_net_capacitance"]:
-            raise RuntimeError(f"Liberty template {table[1][0]} is not by transition and load")
-        first, second = numbers(table[2]["index_1"]), numbers(table[2]["index_2"])
-        values = numbers(table[2]["values"])
-        if variables["variable_1"] != "input_net_transition":
-            first, second = second, first
-            values = [values[column * len(first) + row] for row in range(len(first)) for column in range(len(second))]
-
-        def at(slew, capacitance):
-            row, down = lookup(first, slew)
-            column, across = lookup(second, capacitance)
-            grid = [[values[(row + step) * len(second) + column + side] for side in (0, 1)] for step in (0, 1)]
-            near = grid[0][0] + across * (grid[0][1] - grid[0][0])
-            far = grid[1][0] + across * (grid[1][1] - grid[1][0])
-            return near + down * (far - near)
-
-        sources = {"positive_unate": [edge], "negative_unate": [{"rise": "fall", "fall": "rise"}[edge]]}.get(
-            sense, ["rise", "fall"])
-        delays[edge] = [at(transitions[source], load) - at(transitions[source], 0.0) for source in sources]
-    return delays
-
-
-def read_port_loads(spef_file, ports):
-    """Total capacitance of each named input port's net, in fF, and its load pins as (cell, pin)."""
-    names, loads, scale, net, mapping = {}, {}, None, None, True
-    with open(spef_file) as handle:
-        for line in handle:
-            if line.startswith("*C_UNIT"):
-                value, unit = line.split()[1:3]
-                scale = float(value) * {"PF": 1000.0, "FF": 1.0}[unit.upper()]
-            elif line.startswith("*D_NET"):
-                net = {"capacitance": float(line.split()[2]), "ports": [], "pins": []}
-                mapping = False
-            elif net is None:
-                if mapping and line.startswith("*") and line[1:2].isdigit():
-                    index, name = line.split(None, 1)
-                    names[index] = name.strip().replace("\\", "")
-            elif line.startswith("*P "):
-                words = line.split()
-                net["ports"].append(names.get(words[1], words[1]).replace("\\", ""))
-            elif line.startswith("*I "):
-                words = line.split()
-                if "*D" not in words:
-                    raise RuntimeError(f"{spef_file}: load {words[1]} without its cell")
-                net["pins"].append((words[words.index("*D") + 1], words[1].rsplit(":", 1)[1]))
-            elif line.startswith("*CAP") or line.startswith("*END"):
-                for port in net["ports"]:
-                    if port in ports:
-                        loads[port] = (net["capacitance"] * scale, net["pins"])
-                net = None
-    if scale is None:
-        raise RuntimeError(f"{spef_file}: no *C_UNIT")
-    return loads
-
-
-def port_drivers(folder, corner, signoff):
-    """Each timed input's driver delay in ps, early at the low end of its load and late at the high end,
-    both underated, as the edge that widens the bound gives them."""
-    ports = {port: driving for port, driving in signoff["driving"].items() if port in signoff["input_slack"]}
-    loads = read_port_loads(os.path.join(folder, "parasitics", f"{corner}.spef"), ports)
-    missing = sorted(set(ports) - set(loads))
-    if missing:
-        raise RuntimeError(f"sign-off's parasitics at {corner} hold no net of {missing[:5]}")
-    names = {driving[0] for driving in ports.values()} | {cell for _, pins in loads.values() for cell, _ in pins}
-    cells, templates = read_cells(signoff_libraries(folder, corner), names)
-    delays = {}
-    for port, (cell, from_pin, to_pin, rise, fall) in ports.items():
-        wire, pins = loads[port]
-        ranges = [pin_capacitance(cells[load_cell], load_pin) for load_cell, load_pin in pins]
-        low, high = wire + sum(low for low, _ in ranges), wire + sum(high for _, high in ranges)
-        transitions = {"rise": rise, "fall": fall}
-        late = driver_delays(cells[cell], templates, from_pin, to_pin or "Y", transitions, high)
-        early = driver_delays(cells[cell], templates, from_pin, to_pin or "Y", transitions, low)
-        delays[port] = {"late": max(max(values) for values in late.values()),
-                        "early": min(min(values) for values in early.values())}
-    return delays
+    for clock, sides in drivers.items():
+        if not sides["early"] or not sides["late"]:
+            raise RuntimeError(f"sign-off's path reports at {corner} show no driver delay of {clock}")
+    return {clock: {"early": min(sides["early"]) * unit, "late": max(sides["late"]) * unit}
+            for clock, sides in drivers.items()}
 
 
 def gds_same_but_dates(first, second):
@@ -672,142 +478,191 @@ def not_run(names, reason):
         skipped.append(name)
 
 
-# Bound of the model's port times against sign-off's, in sign-off's own
-# figures. The model has sign-off's parasitics but no derates and no external
-# drivers, and sign-off's budgets count from the reference register's mean
-# clock arrival. Sign-off's time therefore exceeds the model's by
-#   the data port's driver delay, late, less the clock port's, early (setup),
-#     or the clock port's, late, less the data port's, early (hold)
-#   the reference's half spread between its early and late arrival
-#   the derate's share of the capturing register's clock arrival and of the
-#     data path, estimated from the model's time and that arrival
-# Sign-off does not list a data port's driver delay. The timer counts it as
-# the driving cell's delay at the port's load less its delay at no load, so
-# it is read from the cell's Liberty table at the net's total capacitance in
-# sign-off's parasitics, on the edge that widens the bound. The clock drivers
-# and the early and late arrivals come from sign-off's path reports. Where
-# these do not name the reference, the smallest half spread among the
-# registers they name is taken. The setup estimate of the data path keeps the
-# register's setup time. A clock gate's enable has no clock arrival in
-# sign-off's files and counts from the reference. Sign-off lists one path an
-# endpoint, so an input above it is listed, not failed, and an output fails.
-def check_port_times(libraries, signoff_folder, views, report_lines, missing):
+# Port times of the models against sign-off's own. Sign-off's figure for
+# a port is its worst slack in sign-off's table, turned into a time at the
+# block's pins: the data's arrival past the port's driving cell and the
+# clock's past the clock port's. Both arrivals come from the views' session,
+# which times as sign-off does, on the edge of that port's worst path.
+# port_slacks holds the session to sign-off's slacks port by port and
+# clock_drivers to the clock drivers of sign-off's path reports, whose
+# 0.1 ps resolution is too coarse for the figures themselves. Sign-off's
+# table keeps one path an endpoint, so a port whose worst endpoint lists
+# another start has a lower slack in the session, and its figure from
+# sign-off's table is lower than the model's. The chip times both drivers
+# itself, so the bound is the figure alone and a model time below it fails,
+# beyond the 1 fs step in which sign-off's table gives its slacks.
+# An output delay counts from the reference register's late clock arrival
+# for setup and its early one for hold, as the timer takes them. An
+# output's late clock-to-output is read at its set_load, where the chip
+# gives it the least, and its early one at set_load plus the pin's load.
+GIVEN_AWAY_PS = 1.0
+PORT_SLACK_TOLERANCE_PS = 0.01
+REPORT_RESOLUTION_PS = 0.1
+TABLE_RESOLUTION_PS = 0.001
+
+
+def read_session(path):
+    """The views session's worst path of each (port, edge, check) and its clock and reference arrivals."""
+    clocks, references, paths = {}, {}, {}
+    with open(path) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        if header[:2] != ["kind", "port"]:
+            raise RuntimeError(f"{path}: not a port times table")
+        for line in handle:
+            row = dict(zip(header, line.rstrip("\n").split("\t")))
+            side = "early" if row["check"] == "setup" else "late"
+            if row["kind"] == "clock":
+                clocks.setdefault(row["clock"], {})[side] = float(row["arrival_pin"])
+            elif row["kind"] == "reference":
+                references.setdefault(row["clock"], {})[side] = float(row["arrival_pin"])
+            elif row["kind"] in ("input", "output"):
+                key = (row["port"], row["edge"], row["check"])
+                slack = float(row["slack"])
+                if key not in paths or slack < paths[key]["slack"]:
+                    paths[key] = {"slack": slack, "arrival": float(row["arrival_pin"]),
+                                  "driver": float(row["arrival_pin"]) - float(row["arrival_port"])}
+            else:
+                raise RuntimeError(f"{path}: unknown row {row['kind']}")
+    if not paths or not references:
+        raise RuntimeError(f"{path}: no port paths or no reference arrivals")
+    return clocks, references, paths
+
+
+def worst_edge(paths, port, check):
+    found = [(paths[(port, edge, check)]["slack"], edge) for edge in ("rise", "fall") if (port, edge, check) in paths]
+    return min(found)[1] if found else None
+
+
+def check_port_times(libraries, early_libraries, signoff_folder, views, report_lines, missing):
+    names = [f"port_times/{corner}/{check}" for corner in CORNERS
+             for check in ("setup", "hold", "clock_to_output", "clock_to_output_early", "paired")]
     if missing:
-        not_run([f"port_times/{corner}/{check}" for corner in CORNERS
-                 for check in ("setup", "hold", "clock_to_output", "paired")], missing)
+        not_run([f"port_slacks/{corner}" for corner in CORNERS] + names, missing)
         return
     for corner, (_, pins) in libraries.items():
+        early_pins = early_libraries[corner][1]
         signoff = read_signoff(signoff_folder, corner)
-        clocks = read_path_reports(signoff_folder, corner, signoff)
-        drivers = port_drivers(signoff_folder, corner, signoff)
-        early, late = min(signoff["derate"]["early"]), max(signoff["derate"]["late"])
+        reported = clock_drivers(signoff_folder, corner, signoff)
+        session_clocks, references, paths = read_session(os.path.join(views, "work", f"port_times_func_{corner}.tsv"))
         bounded = bounded_ports(os.path.join(views, "sdc", f"pri_func_{corner}.sdc"))
-        arrival = {(clock, pin.rsplit("/", 1)[0]): mean for (clock, pin), mean in signoff["sink"].items()}
-        gated = set()
+        drivers = {clock: session_clocks[port] for clock, sources in signoff["source"].items()
+                   for port in sources if port in session_clocks}
 
-        def register(clock, pin, port):
-            mean = arrival.get((clock, pin.rsplit("/", 1)[0]))
-            if mean is None:
-                gated.add(port)
-                return signoff["reference"][clock]
-            return mean
+        # Session against sign-off: clock drivers, then port by port
+        off = [f"{clock} {side} {drivers.get(clock, {}).get(side, math.nan):.3f} against {value:.1f}"
+               for clock, sides in reported.items() for side, value in sides.items()
+               if not abs(drivers.get(clock, {}).get(side, math.nan) - value) <= REPORT_RESOLUTION_PS / 2]
+        item(f"clock_drivers/{corner}", not off,
+             "the session's clock arrivals at the clock ports' loads against the drivers of sign-off's path "
+             f"reports, within half their {REPORT_RESOLUTION_PS} ps resolution: "
+             + "; ".join(f"{clock} {drivers[clock]['early']:.2f} early, {drivers[clock]['late']:.2f} late"
+                         for clock in sorted(drivers))
+             + (f"; apart {off}" if off else ""))
+        apart, absent, lower, compared = [], [], [], 0
+        for kind, table in (("input", signoff["input_slack"]), ("output", signoff["output_slack"])):
+            for port, slacks in table.items():
+                if port in CLOCKS:
+                    continue
+                for check, slack in slacks.items():
+                    edge = worst_edge(paths, port, check)
+                    if edge is None:
+                        absent.append(f"{port} {check}")
+                        continue
+                    compared += 1
+                    difference = paths[(port, edge, check)]["slack"] - slack
+                    if difference > PORT_SLACK_TOLERANCE_PS:
+                        apart.append((difference, f"{port} {check} {difference:+.3f}"))
+                    elif difference < -PORT_SLACK_TOLERANCE_PS:
+                        lower.append((-difference, f"{port} {check} {difference:+.3f}"))
+        item(f"port_slacks/{corner}", not apart and not absent,
+             f"{compared} port slacks of the views' session against sign-off's, tolerance {PORT_SLACK_TOLERANCE_PS} ps; "
+             f"{len(lower)} lower in the session, where sign-off's table gives the port's worst endpoint "
+             f"another start ({', '.join(text for _, text in sorted(lower, reverse=True)[:5]) or 'none'})"
+             + (f"; {len(apart)} higher, such as {[text for _, text in sorted(apart, reverse=True)[:5]]}" if apart else "")
+             + (f"; {len(absent)} without a session path, such as {absent[:5]}" if absent else ""))
 
-        def bound(check, clock, referenced, mean, model, port=None):
-            terms, driver = clocks[clock], drivers.get(port, {"early": 0.0, "late": 0.0})
-            reference = terms["spread"] * signoff["reference"][clock] if referenced else 0.0
-            if check == "setup":
-                arrival_early = (1 - terms["spread"]) * mean
-                path = model + (arrival_early - terms["early"]) / early
-                return driver["late"] * late - terms["early"] / early + reference \
-                    + (1 / early - 1) * arrival_early + (late - 1) * max(path, 0.0)
-            arrival_late = (1 + terms["spread"]) * mean
-            underated = (arrival_late - terms["late"]) / late
-            path = underated - model if check == "hold" else model - underated
-            return terms["late"] / late - driver["early"] * early + reference + (1 - 1 / late) * arrival_late \
-                + (1 - early if check == "hold" else late - 1) * max(path, 0.0)
+        def arc_value(port_pins, port, clock, timing_type, kind, load=None):
+            arcs = [group for related, arc_type, group in port_pins.get(port, {}).get("arcs", [])
+                    if related == clock and arc_type == timing_type]
+            table = table_values(arcs[0], kind) if arcs else None
+            return at_load(*table, load) if table and load is not None else table[1][0] if table else None
 
-        differences = {"setup": [], "hold": [], "clock_to_output": []}
+        rows = {"setup": [], "hold": [], "clock_to_output": [], "clock_to_output_early": []}
         unmatched = []
         for port, slacks in signoff["input_slack"].items():
             delays = signoff["input_delay"].get(port)
             if not delays or port in CLOCKS:
                 continue
             clock = delays["max"][0]
-            period = signoff["clock"][clock]
-            reference = signoff["reference"][clock]
-            arcs = {timing_type: group for related_pin, timing_type, group in pins.get(port, {}).get("arcs", [])
-                    if related_pin == clock}
-            for check, timing_type in (("setup", "setup_rising"), ("hold", "hold_rising")):
+            for check in ("setup", "hold"):
                 if check not in slacks or (check == "setup" and port in bounded):
                     continue
-                side = "max" if check == "setup" else "min"
-                _, delay, referenced = delays[side]
-                start = delay + (reference if referenced else 0.0)
+                edge = worst_edge(paths, port, check)
+                if edge is None:
+                    continue
+                path = paths[(port, edge, check)]
                 if check == "setup":
-                    signoff_time = period - signoff["uncertainty"][(clock, "setup")] - start - slacks[check]
+                    figure = signoff["clock"][clock] - signoff["uncertainty"][(clock, "setup")] - slacks[check] \
+                        - path["arrival"] + drivers[clock]["early"]
                 else:
-                    signoff_time = start - slacks[check] - signoff["uncertainty"][(clock, "hold")]
-                if timing_type not in arcs:
+                    figure = path["arrival"] - slacks[check] - signoff["uncertainty"][(clock, "hold")] \
+                        - drivers[clock]["late"]
+                model = arc_value(pins, port, clock, f"{check}_rising", f"{edge}_constraint")
+                if model is None:
                     unmatched.append(f"{port} {check}")
                     continue
-                model = max(table_values(arcs[timing_type], kind)[1][0]
-                            for kind in ("rise_constraint", "fall_constraint")
-                            if table_values(arcs[timing_type], kind))
-                capture = register(clock, signoff["input_end"][port][check], port)
-                differences[check].append((model - signoff_time, port, model, signoff_time,
-                                           bound(check, clock, referenced, capture, model, port)))
+                rows[check].append((model - figure, port, edge, model, figure, path["driver"]))
         for port, slacks in signoff["output_slack"].items():
             delays = signoff["output_delay"].get(port)
-            if "setup" not in slacks or not delays:
+            if not delays:
                 continue
-            clock, delay, referenced = delays["max"]
-            arrival_time = signoff["clock"][clock] + (signoff["reference"][clock] if referenced else 0.0) - delay \
-                - signoff["uncertainty"][(clock, "setup")] - slacks["setup"]
-            arcs = [group for related_pin, timing_type, group in pins.get(port, {}).get("arcs", [])
-                    if related_pin == clock and timing_type == "rising_edge"]
-            if not arcs:
-                unmatched.append(f"{port} clock_to_output")
-                continue
-            load = pins[port]["capacitance"] + PORT_LOAD_FF
-            model = max(at_load(*table_values(arcs[0], kind), load)
-                        for kind in ("cell_rise", "cell_fall") if table_values(arcs[0], kind))
-            launch = register(clock, signoff["output_start"][port]["setup"], port)
-            differences["clock_to_output"].append((model - arrival_time, port, model, arrival_time,
-                                                   bound("clock_to_output", clock, referenced, launch, model)))
+            load = signoff["load"].get(port, 0.0)
+            for check, name, library, kind in (("setup", "clock_to_output", pins, "max"),
+                                               ("hold", "clock_to_output_early", early_pins, "min")):
+                if check not in slacks:
+                    continue
+                clock, delay, referenced = delays[kind]
+                edge = worst_edge(paths, port, check)
+                if edge is None:
+                    continue
+                if check == "setup":
+                    start = signoff["clock"][clock] + (references[clock]["late"] if referenced else 0.0)
+                    arrival = start - delay - signoff["uncertainty"][(clock, "setup")] - slacks[check]
+                    figure = arrival - drivers[clock]["late"]
+                    model = arc_value(library, port, clock, "rising_edge", f"cell_{edge}", load)
+                else:
+                    start = references[clock]["early"] if referenced else 0.0
+                    arrival = start - delay + signoff["uncertainty"][(clock, "hold")] + slacks[check]
+                    figure = arrival - drivers[clock]["early"]
+                    capacitance = library.get(port, {}).get("capacitance", 0.0)
+                    model = arc_value(library, port, clock, "rising_edge", f"cell_{edge}", load + capacitance)
+                if model is None:
+                    unmatched.append(f"{port} {name}")
+                    continue
+                margin = model - figure if check == "setup" else figure - model
+                rows[name].append((margin, port, edge, model, figure, None))
 
-        for check, rows in differences.items():
-            if not rows:
+        for check, found in rows.items():
+            if not found:
                 item(f"port_times/{corner}/{check}", False, "no port path to compare")
                 continue
-            outside = [row for row in rows if row[0] < -row[4] or (check == "clock_to_output" and row[0] > 0)]
-            above = sorted(row[1] for row in rows if row[0] > 0 and row not in outside)
-            closest = min(rows, key=lambda row: row[4] + row[0])
-            mean = sum(row[0] for row in rows) / len(rows)
-            item(f"port_times/{corner}/{check}", not outside,
-                 f"{len(rows)} ports, model minus sign-off mean {mean:+.1f} ps, from "
-                 f"{min(row[0] for row in rows):+.1f} to {max(row[0] for row in rows):+.1f} ps; nearest the lower bound "
-                 f"{closest[1]} at {closest[0]:+.1f} ps (bound -{closest[4]:.1f} ps)"
-                 + (f"; {len(above)} above sign-off's listed path ({', '.join(above[:5])})" if above else "")
-                 + (f"; {len(outside)} outside the band, such as {[row[1] for row in outside[:5]]}" if outside else ""))
-            for difference, port, model, reference, limit in sorted(rows, key=lambda row: row[4] + row[0])[:5]:
-                driver = ""
-                if port in drivers and check != "clock_to_output":
-                    used = drivers[port]["late"] * late if check == "setup" else drivers[port]["early"] * early
-                    driver = f", driver {used:.1f}"
-                report_lines.append(f"  {corner} {check:15s} {port:24s} model {model:8.1f}  sign-off {reference:8.1f}  "
-                                    f"difference {difference:+6.1f} ps  (lower bound -{limit:.1f}{driver})")
+            below = sorted(row for row in found if row[0] < -TABLE_RESOLUTION_PS)
+            above = sorted((row for row in found if row[0] > GIVEN_AWAY_PS), reverse=True)
+            sense = "sign-off's figure minus the model" if check == "clock_to_output_early" else \
+                "model minus sign-off's figure"
+            item(f"port_times/{corner}/{check}", not below,
+                 f"{len(found)} ports, {sense} from {min(found)[0]:+.4f} to {max(found)[0]:+.2f} ps"
+                 + (f"; {len(below)} below the bound, such as {[row[1] for row in below[:5]]}" if below else "")
+                 + f"; {len(above)} more than {GIVEN_AWAY_PS:.0f} ps past it (margin given away)"
+                 + (f", largest {above[0][1]} at {above[0][0]:+.1f} ps" if above else ""))
+            for margin, port, edge, model, figure, driver in sorted(found)[:5]:
+                report_lines.append(f"  {corner} {check:21s} {port:24s} {edge:4s} model {model:8.2f}  sign-off "
+                                    f"{figure:8.2f}  margin {margin:+7.2f} ps"
+                                    + (f"  (data driver {driver:.2f})" if driver is not None else ""))
         item(f"port_times/{corner}/paired", not unmatched,
              f"every sign-off port path has its model arc; setup of {' '.join(sorted(bounded))} "
              f"left out, as a set_max_delay bounds it"
              + (f"; {len(unmatched)} have none, such as {unmatched[:5]}" if unmatched else ""))
-        largest = max(value["late"] for value in drivers.values()) * late
-        report_lines.append(
-            f"  {corner} bound terms: derates {early:.2f} and {late:.2f}; "
-            + "; ".join(f"{name} driver {values['early']:.1f} early, {values['late']:.1f} late, reference half "
-                        f"spread {values['spread'] * 100:.2f}% of {signoff['reference'][name]:.1f} ps from "
-                        f"{values['spread_from']}" for name, values in clocks.items())
-            + f"; {len(drivers)} driven inputs, largest driver {largest:.1f} ps late; {len(gated)} ports meet "
-              f"a clock gate or no register and count from the reference")
 
 
 SDC_SLACK_TOLERANCE_PS = 10.0
@@ -1007,19 +862,21 @@ def main():
     netlist = read_verilog_ports(os.path.join(views, "netlist", "pri.v"))
     physical = read_verilog_ports(os.path.join(views, "netlist", "pri_physical.v"))
     lef_pins, obstructions, size = read_lef(lef_file)
-    libraries = {}
+    libraries, early_libraries = {}, {}
     for corner in CORNERS:
-        path = os.path.join(options.lib_dir or os.path.join(views, "lib"), f"pri_{corner}.lib")
-        libraries[corner] = read_liberty(path)
+        folder = options.lib_dir or os.path.join(views, "lib")
+        libraries[corner] = read_liberty(os.path.join(folder, f"pri_{corner}.lib"))
+        early_libraries[corner] = read_liberty(os.path.join(folder, f"pri_{corner}_early.lib"))
 
-    check_ports(rtl, netlist, physical, lef_pins, libraries)
+    check_ports(rtl, netlist, physical, lef_pins,
+                {**libraries, **{f"{corner}_early": early for corner, early in early_libraries.items()}})
     item("ports/physical_supplies", all(physical.get(name) == "inout" for name in SUPPLIES),
          f"VDD and VSS are {physical.get('VDD')} and {physical.get('VSS')} in the physical netlist")
     check_lef(lef_pins, obstructions, size, os.path.join(views, "pins", "pri_pins.tsv"))
     check_arcs(libraries, rtl, allowed_ports(options.config))
     detail = []
     missing = signoff_missing(options.signoff)
-    check_port_times(libraries, options.signoff, views, detail, missing)
+    check_port_times(libraries, early_libraries, options.signoff, views, detail, missing)
     check_sdc_reports(views, options.signoff, missing)
     check_shift_paths(options.endpoints_dir or os.path.join(views, "reports"), options.signoff, missing)
     check_netlists(views, options.level_netlist)
@@ -1027,7 +884,7 @@ def main():
 
     failed = [result for result in results if not result[1]]
     lines = [f"{'PASS' if passed else 'FAIL'} {name}: {text}" for name, passed, text in results]
-    lines += ["", "Port times nearest their lower bounds (model minus sign-off):"] + detail
+    lines += ["", "Port times nearest their bounds:"] + detail
     lines += ["", f"VIEWS CHECK {'FAIL' if failed else 'PASS'}: {len(results) - len(failed)} passed, {len(failed)} failed"
               + (f", of which {len(skipped)} not run" if skipped else "")]
     output = "\n".join(lines) + "\n"
