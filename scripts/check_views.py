@@ -493,8 +493,8 @@ def not_run(names, reason):
 # beyond the 1 fs step in which sign-off's table gives its slacks.
 # An output delay counts from the reference register's late clock arrival
 # for setup and its early one for hold, as the timer takes them. An
-# output's late clock-to-output is read at its set_load, where the chip
-# gives it the least, and its early one at set_load plus the pin's load.
+# output's clock-to-output is read at its set_load plus the pin's
+# capacitance, as OpenSTA counts the load.
 GIVEN_AWAY_PS = 1.0
 PORT_SLACK_TOLERANCE_PS = 0.01
 REPORT_RESOLUTION_PS = 0.1
@@ -629,7 +629,8 @@ def check_port_times(libraries, early_libraries, signoff_folder, views, report_l
                     start = signoff["clock"][clock] + (references[clock]["late"] if referenced else 0.0)
                     arrival = start - delay - signoff["uncertainty"][(clock, "setup")] - slacks[check]
                     figure = arrival - drivers[clock]["late"]
-                    model = arc_value(library, port, clock, "rising_edge", f"cell_{edge}", load)
+                    capacitance = library.get(port, {}).get("capacitance", 0.0)
+                    model = arc_value(library, port, clock, "rising_edge", f"cell_{edge}", load + capacitance)
                 else:
                     start = references[clock]["early"] if referenced else 0.0
                     arrival = start - delay + signoff["uncertainty"][(clock, "hold")] + slacks[check]

@@ -13,16 +13,23 @@ external drivers that the chip times itself:
   setup     period - setup uncertainty + clock early - required (least)
   hold      required (greatest) - hold uncertainty - clock late
   output    arrival late - clock late, at the output's set_load
-  early     arrival early - clock early, at set_load plus the pin's load
+  early     arrival early - clock early, at the output's set_load
 
 The timer adds an input's driving cell on the wires to its loads, so an
 input's required times are taken at its loads, past the driver. Clock
-early and late are the clock's arrivals at the clock port's loads. An arc
-that already lies above its figure keeps its own value. The late model
-takes the raised clock-to-output tables; the early model takes the same
-tables moved to the early figure, for hold at the chip's receiving
-registers. Both carry the same setup and hold arcs.
-Figures are rounded away from sign-off's side to 0.01 ps.
+early and late are the clock's arrivals at the clock port's loads.
+
+The writer indexes an output's tables by the driver's whole load, the
+pin's own included, and some tools add the pin's capacitance to the load
+while others do not. The tables are therefore read again at each index
+plus the pin's load, and the pin's capacitance is set to zero, so that
+every tool reads them at its own load alone.
+
+An arc that already lies above its figure keeps its own value. The late
+model takes the raised clock-to-output tables, and the early model the
+same tables moved to the early figure, for hold at the chip's receiving
+registers. Both carry the same setup and hold arcs. Figures are rounded
+away from sign-off's side to 0.01 ps.
 """
 import math
 import re
@@ -134,15 +141,19 @@ def main():
     name = match.group(1)
 
     late, early, rows = [], [], []
-    pin, capacitance, related, timing_type, table, axis = None, 0.0, None, None, None, None
+    pin, direction, capacitance, related, timing_type, table, axis = None, None, 0.0, None, None, None, None
     for line in lines:
         words = line.split()
         late_line = early_line = line
         if words[:1] and words[0].startswith('pin("'):
             pin = re.match(r'\s*pin\("([^"]+)"\)', line).group(1)
-            related = timing_type = None
+            direction = related = timing_type = None
+        elif words[:1] == ["direction"] and pin:
+            direction = words[2].rstrip(";")
         elif words[:1] == ["capacitance"] and pin:
             capacitance = float(words[2].rstrip(";"))
+            if direction == "output":
+                late_line = early_line = line.replace(words[2], "0.0000;")
         elif words[:1] == ["related_pin"]:
             related = words[2].strip('";')
         elif words[:1] == ["timing_type"]:
@@ -156,6 +167,9 @@ def main():
             head, body, tail = VALUES.match(line).groups()
             values = [float(value) for value in body.split(",")]
             edge = "rise" if table.startswith(("rise", "cell_rise")) else "fall"
+            if timing_type == "rising_edge" and axis and direction == "output":
+                values = [interpolate(axis, values, load + capacitance) for load in axis]
+                late_line = early_line = f"{head}{','.join(f'{value:.5f}' for value in values)}{tail}"
             if timing_type in ("setup_rising", "hold_rising") and len(values) == 1:
                 check = timing_type.split("_")[0]
                 figure = wanted.get((pin, edge, check))
@@ -173,7 +187,7 @@ def main():
                     rows.append((pin, edge, "clock_to_output", at_load, figure_late[0], at_load + margin))
                     late_line = f"{head}{','.join(f'{value + margin:.5f}' for value in values)}{tail}"
                 if figure_early and figure_early[1] == related:
-                    at_load = interpolate(axis, values, load + capacitance)
+                    at_load = interpolate(axis, values, load)
                     shift = down(figure_early[0] - at_load)
                     rows.append((pin, edge, "clock_to_output_early", at_load, figure_early[0], at_load + shift))
                     early_line = f"{head}{','.join(f'{value + shift:.5f}' for value in values)}{tail}"
