@@ -217,11 +217,14 @@ level's files by their absolute paths, which no rule of the flow builds, so
 making the views never reruns or restamps a layout stage. The layout tool
 reads the database once for the abstract, the netlists and the supply pins
 (``flow/7_1_views.tcl``) and once for the pin order. One OpenROAD session
-extracts the final DEF (``flow/7_0_extract.tcl``). Every timing session runs in OpenROAD with one corner loaded: one a
-mode and corner for the constraints (``flow/7_2_sdc.tcl``) and one a corner
-for the timing model (``flow/7_3_liberty.tcl``). ``MANIFEST`` in the views
-folder gives the level, the commit and the SHA-256 of every source and
-view.
+extracts the final DEF (``flow/7_0_extract.tcl``). Every timing session
+runs in OpenROAD with one corner loaded: one a mode and corner for the
+constraints (``flow/7_2_sdc.tcl``), which in the functional mode also
+writes every port's times as sign-off takes them, and one a corner for the
+writer's timing model (``flow/7_3_liberty.tcl``). ``scripts/model_margins.py``
+then writes each corner's late and early models (section 8.3).
+``MANIFEST`` in the views folder gives the level, the commit and the
+SHA-256 of every source and view.
 
 8.2 Contents
 ------------
@@ -243,7 +246,9 @@ The table below lists the views of one level.
        east edge), VDD and VSS as 12 M9 straps each, and blockages over the
        whole outline on M1 to M8
    * - ``lib/pri_{SS,TT,FF}.lib``
-     - Timing models in the functional mode (section 8.3)
+     - Late timing models in the functional mode (section 8.3)
+   * - ``lib/pri_{SS,TT,FF}_early.lib``
+     - Early timing models in the functional mode, for hold (section 8.3)
    * - ``netlist/pri.v``
      - Final netlist without fillers and taps
    * - ``netlist/pri_physical.v``
@@ -270,7 +275,7 @@ the via resistances of the kit's RC script on them (17.2 ohm on V1 to V3,
 that the layout flow and the ECO write for their own timing leave every via
 at zero ohms, so they are not handed off. The hand-off SPEF of each level
 equals the parasitics that sign-off extracted from the same database, apart
-from the header (views run of 21 December 2026, section 8.6). The ECO
+from the header (``make release`` at f6ebe8d, section 8.6). The ECO
 level's models are thus written at the updated RC.
 
 The hand-off GDS equals the level's file, and the views check compares its
@@ -279,103 +284,205 @@ SHA-256 with the stream that the level's whole sign-off judged.
 8.3 Timing models
 -----------------
 
-Each model is written by ``write_timing_model`` in a session that holds one
-corner only, because with several corners loaded every view would get the
-slow clock-to-output. The session reads the functional mode's stand-alone
-constraints at that corner, in a copy in which each port's driving cell is
-replaced by the transition it gave at the port (24.9 ps rising at ``clk`` at
-SS). No arc therefore holds the delay of an external driver, the clock
-port's included, while the first stage inside still sees the characterized
-slew.
+Each level has two models a corner. ``lib/pri_CORNER.lib`` is the late
+model and ``lib/pri_CORNER_early.lib`` the early one. Both hold a scalar
+setup and hold time of each input against its clock, which are the same in
+the two files, and a clock-to-output table of each output against load,
+which is the late value in the first file and the early value in the
+second. Every time is sign-off's own figure for that port, edge and check
+at that corner, taken at the block's pins. The external drivers, the data
+port's driving cell and the clock port's, are left out, because the chip
+times its own. The models therefore hold the block's derates but not its
+clock uncertainty, which the chip applies as its own, and the chip must
+apply no derate to their arcs.
 
-A model holds a scalar setup and hold time of each input against its clock
-and a clock-to-output table of each output against load. The clock-to-output
-is the late value only, so a hold check at the receiving register is
-optimistic by the block's early to late spread. The last whole sign-off
-gave an output hold slack of 45.9 ps at FF. The model has no derates, so the chip's timing must apply
-its own to the model's arcs to keep sign-off's margins.
+The chip reads the late model as the corner's maximum library and the early
+model as its minimum library, for example with ``read_liberty -max`` and
+``read_liberty -min`` in OpenSTA. Setup at the block's inputs and at the
+chip's registers behind its outputs then takes the late model, and hold
+takes the early one. A chip tool that reads one library a corner must take
+the late model for setup and the early model for hold, in two runs. The
+chip's own derates must stay off the block's cell, for example with
+``set_timing_derate -cell_delay`` and ``-cell_check`` of 1.0 on ``pri``
+after the global ones. The chip times the wires and drivers up to the
+block's pins with its own derates and uncertainty, as for any other path.
 
-The model holds no arc for 120 ports: 63 outputs that are constant and 56
-inputs that are never read (both listed in the sign-off configuration), and
-``scan_en``, which the functional mode holds at 0. ``rst_n`` has a setup arc
-against ``clk``, but the chip must keep the mode files' bound on it instead,
-one ``clk`` period with the clock latency ignored and no hold check.
+8.3.1 How the models are written
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The table below compares the models' port times with the port paths of the
-level's whole sign-off, with its clock uncertainty taken off. An input's
-time is read from the worst path that sign-off lists at each register the
-input reaches. Each figure is the model's time minus sign-off's, in ps,
-from the views of ``make release`` at 6295914 (section 8.6).
+``write_timing_model`` writes a first model in a session that holds one
+corner only (``flow/7_3_liberty.tcl``), from a copy of the functional
+mode's stand-alone constraints in which each port's driving cell is
+replaced by its early and late transitions at the port. This writer sets
+the constraints' derates aside. Its SS model of ``pri`` was byte for byte
+the same with the derates of the constraints (0.95 and 1.05), with none,
+and with 0.5 and 1.5. It also times each input from an ideal ramp at the
+pin, so a long port net gets a wire delay and a slew at its first load that
+sign-off's driven net does not have. Its arcs therefore lie below
+sign-off's (section 8.3.2).
+
+The functional constraint session of each corner (``flow/7_2_sdc.tcl``)
+times the level as sign-off does, with the derates and driving cells, and
+writes each port's worst slack and arrival by edge and check to
+``work/port_times_func_CORNER.tsv``. An input's times are read at its loads,
+past the driving cell, because the timer adds the driver's delay on the
+wires to them. On the 30 inputs with the largest loads the wire delay that
+follows the driver was 0.000 ps at SS (views session of 22 December 2026),
+so a load's arrival is the port's. The clock ports' arrivals are read at
+their loads too. ``scripts/model_margins.py`` then writes the two models
+from the first one. The table below gives sign-off's figure that each arc
+takes, in ps from the clock pin's edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 10 26 26 26
+   :widths: 24 76
+
+   * - Arc
+     - Sign-off's figure
+   * - Input setup
+     - Period less setup uncertainty, plus the clock's early arrival at the
+       clock port's loads, less the least required time at the input's loads
+   * - Input hold
+     - Greatest required time at the input's loads, less hold uncertainty
+       and the clock's late arrival
+   * - Clock to output, late
+     - Late arrival at the output less the clock's late arrival, at the
+       output's 4 fF set_load
+   * - Clock to output, early
+     - Early arrival at the output less the clock's early arrival, at the
+       4 fF set_load
+
+An arc whose first value lies above sign-off's figure keeps its value.
+The writer indexes an output's tables by the driving cell's whole load,
+the block's own output net included, which reaches 17.4 fF on the longest
+nets, and gives the pin that net's capacitance. OpenSTA adds a pin's
+capacitance to the load, and a tool that does not would read such a table
+at too small a load, by up to 57.8 ps on the views of ``pri_eco`` at SS.
+Each output table
+is therefore read again at every index plus the pin's own load, and the
+output pins carry no capacitance, so that every tool reads the tables at
+the chip's load alone. A clock-to-output table is then moved as a whole to
+sign-off's figure at 4 fF, so its slope against load stays the driving
+cell's, and a chip load above 4 fF adds that slope. Every figure is
+rounded to 0.01 ps away from sign-off's side.
+
+The models hold no arc for 120 ports: 63 outputs that are constant and 56
+inputs that are never read (both listed in the sign-off configuration), and
+``scan_en``, which the functional mode holds at 0. ``rst_n`` keeps the
+writer's setup arc against ``clk``, which the chip must not use. It keeps
+the mode files' bound on ``rst_n`` instead, one ``clk`` period with the
+clock latency ignored and no hold check.
+
+8.3.2 Models against sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The views check compares every arc with sign-off's figure for that port,
+computed from the worst slack of the level's whole sign-off (section 8.6).
+Sign-off's table keeps one path an endpoint. For a port whose worst
+endpoint lists another start there, such as ``hrst_n``, the table's slack
+lies above the port's own worst, and the model, which takes the session's
+worst, lies above the figure, by up to 69.3 ps. The table below gives the model minus sign-off's
+figure, in ps, as the smallest and largest over the ports. For the early
+clock-to-output it gives sign-off's figure minus the model. The release 1.1
+models, which had no early file, are compared with their late table in both
+columns. The figures of release 1.1 come from its views compared in the
+same way, and those of release 1.2 from ``make release`` (section 8.6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 10 17 17 18 18
 
    * - Level
      - Corner
-     - Input setup, 670 ports
-     - Input hold, 700 to 709 ports
-     - Clock to output, 702 ports
+     - Models
+     - Input setup
+     - Input hold
+     - Clock to output
+     - Early clock to output
    * - ``pri``
      - SS
-     - -39.5 mean, -67.5 to +34.5
-     - -44.1 mean, -51.0 to -23.7
-     - -11.9 mean, -20.2 to -9.5
+     - 1.1
+     - -33.93 to +37.30
+     - -35.34 to -9.07
+     - -30.11 to -13.74
+     - -51.61 to -21.90
+   * - ``pri``
+     - SS
+     - 1.2
+     - 0.00 to +69.28
+     - 0.00 to +0.01
+     - 0.00 to +0.01
+     - 0.00 to +0.01
    * - ``pri``
      - TT
-     - -29.2 mean, -46.2 to +23.4
-     - -33.4 mean, -37.9 to -17.8
-     - -7.6 mean, -16.1 to -5.8
+     - 1.1
+     - -23.24 to +25.60
+     - -29.38 to -6.28
+     - -24.44 to -9.25
+     - -36.48 to -15.26
+   * - ``pri``
+     - TT
+     - 1.2
+     - 0.00 to +47.77
+     - 0.00 to +0.11
+     - 0.00 to +0.01
+     - 0.00 to +0.01
    * - ``pri``
      - FF
-     - -24.4 mean, -35.6 to +11.9
-     - -28.0 mean, -31.2 to -14.7
-     - -4.4 mean, -13.7 to -3.0
+     - 1.1
+     - -17.19 to +14.79
+     - -24.11 to -4.74
+     - -21.95 to -6.80
+     - -27.89 to -11.17
+   * - ``pri``
+     - FF
+     - 1.2
+     - 0.00 to +31.31
+     - 0.00 to +0.01
+     - 0.00 to +0.01
+     - 0.00 to +0.01
    * - ``pri_eco``
      - SS
-     - -44.7 mean, -75.9 to +30.6
-     - -47.8 mean, -54.1 to +1.6
-     - -9.3 mean, -18.9 to -6.9
+     - 1.1
+     - -35.85 to +35.90
+     - -38.60 to +21.39
+     - -31.57 to -13.32
+     - -56.39 to -22.58
+   * - ``pri_eco``
+     - SS
+     - 1.2
+     - 0.00 to +68.90
+     - 0.00 to +33.36
+     - 0.00 to +0.01
+     - 0.00 to +0.01
    * - ``pri_eco``
      - TT
-     - -32.3 mean, -50.3 to +29.2
-     - -35.3 mean, -39.4 to -2.1
-     - -6.4 mean, -15.7 to -4.6
+     - 1.1
+     - -25.04 to +33.06
+     - -31.52 to +11.81
+     - -25.41 to -9.01
+     - -39.41 to -15.70
+   * - ``pri_eco``
+     - TT
+     - 1.2
+     - 0.00 to +56.20
+     - 0.00 to +20.22
+     - 0.00 to +0.01
+     - 0.00 to +0.01
    * - ``pri_eco``
      - FF
-     - -26.5 mean, -37.3 to +20.2
-     - -29.2 mean, -32.2 to -4.2
-     - -3.8 mean, -13.6 to -2.3
-
-The models lie below sign-off because sign-off derates every cell and net
-delay by 5% and counts the external drivers, which the models leave out.
-The views check derives its lower bound for each port from sign-off's own
-figures. Sign-off's time exceeds the model's by the data port's driver
-delay less the clock port's (late less early for setup, early less late
-for hold), by the reference register's half spread between its early and
-late arrival, and by the derate's share of the capturing register's clock
-arrival and of the port's own path. Sign-off does not list a data port's
-driver delay, so the check reads the BUFx2 Liberty table at the net's total
-capacitance in sign-off's parasitics. The clock driver's delays and the
-arrivals come from sign-off's path reports. An output must not lie above
-sign-off at all, and an input above sign-off's listed path is listed, not
-failed, because sign-off lists one path an endpoint.
-
-With this bound the input setup times pass at SS on ``pri``, and the
-earlier misses of ``scan_in[13]`` and ``flt1_data[107]`` pass on both
-levels. The input hold times lie past the bound at every corner, at most
-ports by several ps and at ``flt1_data[96]`` by up to 12.2 ps, and some
-setup times by 0.1 to 0.3 ps. Part of this was traced. The
-model is written from an SDC that gives each input its late transition
-only, so its early analysis starts from the late edge (about 1 ps at setup
-and up to 2.5 ps at hold on short port nets). The model times a long port
-net from an ideal ramp, which gives it a longer wire delay than sign-off's
-driven net (about 8 ps on ports of 4 fF or more). The rest of the hold
-difference is not explained by the derivation. These items stand as
-misses of the views check. The one input above sign-off by more than
-25 ps, ``hrst_n`` (+34.5 ps on ``pri`` at SS), has its worst path to a
-register whose own worst path starts at another port, so sign-off's list
-does not show it.
+     - 1.1
+     - -18.87 to +23.40
+     - -26.39 to +6.43
+     - -22.74 to -6.66
+     - -29.65 to -11.44
+   * - ``pri_eco``
+     - FF
+     - 1.2
+     - 0.00 to +40.81
+     - 0.00 to +12.89
+     - 0.00 to +0.01
+     - 0.00 to +0.01
 
 8.4 Stand-alone constraints
 ---------------------------
@@ -512,8 +619,8 @@ unconstrained endpoints and fails.
 
 Each file is read in a fresh session with the netlist and the parasitics
 alone. ``check_setup`` is clean in both modes at every corner on both
-levels. The table below gives the worst slacks in ps, from the views run of
-21 December 2026 (section 8.6). Each equals the worst slack of the level's
+levels. The table below gives the worst slacks in ps, from ``make
+release`` at f6ebe8d (section 8.6). Each equals the worst slack of the level's
 whole sign-off within 0.1 ps, against the check's tolerance of 10 ps.
 
 .. list-table::
@@ -546,22 +653,22 @@ whole sign-off within 0.1 ps, against the check's tolerance of 10 ps.
      - 4.0
    * - ``pri_eco``
      - SS
-     - 12.4
-     - 42.6
-     - 5,634.1
-     - 42.6
+     - 7.9
+     - 28.5
+     - 5,638.5
+     - 28.5
    * - ``pri_eco``
      - TT
      - 178.3
-     - 26.2
-     - 5,741.0
-     - 26.2
+     - 18.4
+     - 5,745.2
+     - 18.4
    * - ``pri_eco``
      - FF
-     - 243.9
-     - 14.2
-     - 5,798.6
-     - 14.2
+     - 247.8
+     - 7.5
+     - 5,801.1
+     - 7.5
 
 The views check also compares the slack at the SI pin of every scan flop
 with sign-off's slack at the same pin. A shift path between two registers
@@ -613,19 +720,24 @@ name of the database on its first line.
 
 ``make views-check`` reads the views back. The LEF's signal pins, the
 netlists' ports, the models' pins and the RTL's ports must be the same 1,553
-ports with the same directions, every switching port must have an arc, and
-the model's port times must lie within the bounds of section 8.3. It also
-compares the LEF with the database, the netlist without physical cells with
-the level's netlist, the GDS with the level's and with the one sign-off
-judged, and it judges the fresh sessions of section 8.4. The items that
-compare with sign-off need the level's whole sign-off. Where it is missing,
-each of them fails as not run and the others are still judged.
+ports with the same directions, and every switching port must have an arc.
+Every arc of both models must lie at or past sign-off's figure for its
+port, edge and check (section 8.3), beyond the 1 fs step of sign-off's
+table, and an arc more than 1 ps past it is counted as margin given away,
+which fails nothing. The functional session's clock arrivals must equal the
+clock drivers of sign-off's path reports within half their 0.1 ps step, and
+its slack of each port must not lie above sign-off's by more than 0.01 ps.
+The check also compares the LEF with the database, the netlist without
+physical cells with the level's netlist, the GDS with the level's and with
+the one sign-off judged, and it judges the fresh sessions of section 8.4.
+The items that compare with sign-off need the level's whole sign-off. Where
+it is missing, each of them fails as not run and the others are still
+judged.
 
 The table below gives the verdicts of the views checks in ``make release``
-from a clean checkout of commit 6295914, each level's views built from that
-run's database and compared with that run's whole sign-off of it. The
-frozen database and its sign-off are release 1.0's, so the ``pri`` figures
-are those that the same check gives on release 1.0's views.
+from a clean checkout of commit f6ebe8d, each level's views built from that
+run's database and compared with that run's whole sign-off of it. Both
+layouts and both sign-offs equal release 1.1's.
 
 .. list-table::
    :header-rows: 1
@@ -634,28 +746,25 @@ are those that the same check gives on release 1.0's views.
    * - Level
      - Passed
      - Failed
-     - Failed items
+     - Ports whose session slack lies below sign-off's table
    * - ``pri``
-     - 49
-     - 5
-     - Input hold at SS, TT and FF (479, 263 and 249 ports past the bound,
-       worst ``flt1_data[96]`` by 11.0, 10.4 and 7.9 ps), input setup at TT
-       and FF (``flt2_data[11]`` by 0.1 ps, ``scan_in[16]`` by 0.3 ps)
+     - 66
+     - 0
+     - ``hrst_n`` at every corner, ``ahb_haddr[0]`` setup at TT and FF
    * - ``pri_eco``
-     - 48
-     - 6
-     - Input hold at SS, TT and FF (525, 286 and 229 ports, worst
-       ``flt1_data[96]`` by 12.2, 11.1 and 9.0 ps), input setup at SS, TT
-       and FF (``scan_in[0]``, ``flt1_data[3]`` and ``scan_in[0]``, each by
-       0.3 ps)
+     - 66
+     - 0
+     - ``hrst_n`` at every corner, ``pcie_req_ready`` and ``flt3_valid``
+       setup at SS
 
-The misses come from the bound of section 8.3 and the models' causes
-given there, and stand in signoff/pending as ``views_check_pri`` and
-``views_check_pri_eco``. Every other item passes, the worst slacks and
-SI-pin slacks of the fresh sessions equal sign-off's within 0.1 ps, and the
-pin order files of the two levels are equal (``make pin-order-compare``).
-Release 1.0's check, with a fixed 25 ps driver term in place of the derived
-one, passed 53 of 54 items at each level.
+The functional session's clock arrivals equal the clock drivers of
+sign-off's path reports within their 0.1 ps step at every corner on both
+levels, and every other port slack of the session equals sign-off's within
+0.01 ps. Every model arc lies at or past its figure, the smallest
+difference being 0.0006 ps below it, within the 1 fs step of sign-off's
+table. The stand-alone SDC and SPEF give sign-off's worst slacks and SI-pin
+slacks within 0.1 ps, and the pin order files of the two levels are equal
+(``make pin-order-compare``).
 
 Each check is seen to fail on a bad input from ``tests/cases``, as the table
 below shows.
@@ -669,7 +778,11 @@ below shows.
    * - ``views-check-bad``
      - LEF copy with ``flt2_data[17]`` renamed
    * - ``views-check-bad-model``
-     - Models whose FF file holds the SS model
+     - Models whose FF files, late and early, hold the SS models, which must
+       fail the FF early clock-to-output
+   * - ``views-check-bad-hold``
+     - Models with both SS hold times of ``flt1_data[96]`` lowered by 5 ps,
+       which must fail the SS hold times on that port alone
    * - ``views-check-bad-shift``
      - Shift-mode slacks at SS with one SI pin's setup slack 50 ps higher
        and another SI pin's hold slack untimed
@@ -742,10 +855,10 @@ they are estimates.
      - 1.39% / 1.41%
      - 1.39% / 1.41%
    * - Run
-     - ``make release`` at 6295914, sign-off of ``pri``
+     - ``make release`` at f6ebe8d, sign-off of ``pri``
      - ``signoff run signoff/pri.toml -D rcx=...`` at e73fec5, timing, power
        and ir only
-     - ``make release`` at 6295914, sign-off of ``pri_eco``
+     - ``make release`` at f6ebe8d, sign-off of ``pri_eco``
      - ``signoff run signoff/pri_eco.toml -D rcx=... --only slack,power,ir``
        on the ECO layout of 54ff5c4
 
@@ -762,7 +875,7 @@ on the flow's extraction (``make eco-rc-table``).
 
 The port budgets count from the mean clock arrival at the block's
 registers. The table below gives the arrival that sign-off counts from at
-each corner, in make release at 6295914, from the block's clock pin. The
+each corner, in make release at f6ebe8d, from the block's clock pin. The
 chip's tree should deliver each clock to the block's neighbours this much
 after it reaches the block's pin.
 
@@ -827,7 +940,7 @@ to the M9 pins.
      - 1.39% (8.8 mV)
      - 1.61% (10.1 mV)
 
-The figures come from ``make release`` at 6295914 and rest on the SRAM
+The figures come from ``make release`` at f6ebe8d and rest on the SRAM
 power of the specification, so they are estimates. The chip's grid
 analysis must include the block's M9 straps from its own connections to
 them, because the block's figure assumes that every point of a strap is at
@@ -876,13 +989,20 @@ The list below gives what the results rest on and what sign-off left out.
   against the netlist.
 * Equivalence is proved with ``scan_en`` at 0, so the scan muxes are
   checked by the scan shift simulation of every chain, not by the proof.
-* The timing models' input times lie up to 75.9 ps (setup) and 54.1 ps
-  (hold) below sign-off's port paths. The input hold times lie past the
-  views check's derived bound at every corner, and some setup times by
-  0.1 to 0.3 ps (sections 8.3 and 8.6). The models leave out the derates
-  and the external drivers, so the chip must apply its own.
-* The timing models hold the late clock-to-output only, so a hold check at
-  a receiving register is optimistic by the block's early to late spread.
+* The timing models hold sign-off's port times, derates included, in the
+  functional mode only. The shift mode is timed from the stand-alone shift
+  constraints with the netlist and parasitics. ``rst_n`` keeps the model
+  writer's setup arc, which the chip must replace by the mode files' bound
+  (section 8.3).
+* The clock-to-output tables equal sign-off at the 4 fF set_load. At other
+  loads they follow the writer's driving-cell tables, which were not
+  compared with sign-off.
+* The models leave out the external drivers. Sign-off timed a BUFx2 at
+  each input into the block's extracted port net, while the chip times its
+  own driver into the pin's capacitance and its own wire. On a long port
+  net (up to 11.7 fF on ``scan_in[13]``) the two driver delays can differ,
+  and the difference was not measured, so it is the chip's to judge at the
+  inputs' hold.
 * ``pri_eco`` adds and resizes 14.92% of the frozen database's logic
   instances, against the specification's 5%. The cells that replace the
   banned functions alone add 12.2%, so the design is not signed off on

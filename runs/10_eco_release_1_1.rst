@@ -154,8 +154,66 @@ violation.
 
 The repair's session read the swapped layout 13.4 ps worse at SS than the
 extraction session did from the same parasitics (-137.4 against -124.0 ps).
-From round 2 on the two agree within 0.1 ps. The cause was not looked into,
-and it makes the first round repair a little more than it needs.
+The cause was found for release 1.2 in short sessions on the swapped layout
+with the parasitics of its extraction, each set up as one of the two
+stages. The two timers model a gate with two inputs on one net differently.
+The layout tool, which runs the repair, times such inputs as switching
+together by default, while OpenROAD, which runs the extraction, and sign-off
+time each arc alone. The swap rebuilds OAI321xp33 and OAI322xp33 as OA331x1
+or OA332x1 and an INVx1 with B3 tied to B2, which leaves 465 gates with two
+inputs on one net in the swapped layout, against 15 in the frozen one. Two
+of them lie on the repair's worst path, to
+``g_cluster[1].u_sequencer.stage1_run_q[14]``. The table below compares
+that path's arcs in the two sessions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Arc at SS, late
+     - Repair (ps)
+     - Extraction (ps)
+     - Difference (ps)
+   * - ``_145948_`` OA332x1, B2 falling to Y, B2 and B3 on one net
+     - 90.18
+     - 78.30
+     - +11.88
+   * - ``_137660_`` NAND2x1, A rising to Y, fed by a rebuilt OA332x1
+     - 7.60
+     - 4.86
+     - +2.74
+   * - Following INVx1, from the slower slew
+     - 24.41
+     - 24.02
+     - +0.39
+   * - Data arrival at ``stage1_run_q[14]``
+     - 1492.08
+     - 1476.99
+     - +15.09
+
+On the OA332x1 the repair's delay calculation adds 11.38 ps to the table's
+value for the inputs that switch together (tools/README.rst, section 4).
+With the joint model turned off, the repair's session read -124.0 ps, the
+extraction's figure. Everything else agreed: both sessions read the same
+libraries, parasitics with their corners and constraints, found the same
+209 unannotated drivers (ports and SRAM outputs), and gave the extraction's
+own worst path -124.07 and -123.96 ps. Which rule of the joint model adds
+the 2.74 ps on the NAND2x1, whose inputs are on different nets, was not
+established.
+
+The two agree from round 2 on only because round 2's worst path, to
+``stage1_run_q[15]``, passes no tied gate (+3.2 ps in either model, +3.3 ps
+in the extraction). One rank down, ``stage1_run_q[14]`` read +4.7 ps in the
+repair and +10.4 ps in the extraction. This is no error of the ECO
+scripts, which give both sessions the same inputs, so the ECO is left as it
+is. The repair closes setup in the more pessimistic of the two models
+(+8.1 ps after round 2's repair, in its own session), so the first round
+repaired a little more than sign-off needed. The final layout was not timed
+in the joint model after its reroute. Hold at SS also read slightly apart (-16.3
+against -18.4 ps), with or without the joint model. The repair reads its
+constraints before the parasitics, so the port budgets' reference register
+is chosen on unannotated clock nets, and reading the parasitics first moved
+it only to -17.7 ps. That difference was not pursued.
 
 4 FF hold before and after
 ==========================
@@ -281,7 +339,9 @@ installed rules.
 =============
 
 The measured differences come from release 1.0's layout and from run 1.1-A.
-The repair's pessimism on the swapped layout was not diagnosed. Run 1.1-B's
+The repair's pessimism on the swapped layout was diagnosed for release 1.2
+(section 3), but sign-off was not compared with the joint model on paths
+through the tied gates. Run 1.1-B's
 round 2 was not followed by a third round. After its reroute, setup stood
 0.1 ps short of its aim and hold 2.5 ps past it, and both are positive at
 sign-off.

@@ -156,6 +156,26 @@ record of each run that decided something is named in the last column.
      - 0
      - 15790 / 19618
      - Release 1.1 from a clean checkout
+   * - 14
+     - 9a1cc14 to f6ebe8d
+     - hand-off views of both levels on the databases of row 13, checked against row 13's sign-off
+     - +107.0 / +7.9 (row 13)
+     - 0
+     - +4.0 / +7.5 (FF, row 13)
+     - n/a
+     - n/a
+     - 15790 / 19618
+     - Timing models that hold sign-off's margins
+   * - 15
+     - f6ebe8d
+     - make release from a clean checkout, both levels: rebuild, whole sign-off of each with the release bars, views and their checks
+     - +107.0 / +7.9
+     - 0
+     - +4.0 / +7.5 (FF)
+     - 0 / 12, 4, 1 edges
+     - 0
+     - 15790 / 19618
+     - Release 1.2 from a clean checkout
 
 Rows 1 to 3 give the flow's own timing read; row 4 gives sign-off's figures
 of the same layout as row 3. Rows 5 to 8 are runs of the kit-update ECO on
@@ -174,10 +194,16 @@ with the via resistances, which reads sign-off's worst endpoints within
 1 ps. Their overflow lists each of the ECO's three global routes. Row 11's
 cell area is the flow's design area less the macros, and row 12 gives
 sign-off's (the flow's gives 19777 um2). Row 13 gives both levels as pri /
-pri_eco, from sign-off.
+pri_eco, from sign-off. Row 14 built no layout: it wrote and checked the
+views of release 1.2's timing models on row 13's databases, so its timing
+columns are row 13's. Row 15 gives both levels as pri / pri_eco, from
+sign-off, and repeats every figure of row 13.
 
 runs/signoff.csv is generated: the whole sign-off run of ``make signoff``
 writes it (``signoff run signoff/pri.toml --record``), and the sign-off
 record check compares later runs with it. Its pri rows were written by run 4 and written again, unchanged, by run 9,
 which added the pri_eco rows. Run 10, with the release bars, compared its
-figures of both levels with these rows and wrote none.
+figures of both levels with these rows and wrote none. Run 12's recorded
+sign-off wrote the pri_eco rows again for release 1.1, and runs 13 and 15,
+with the release bars, compared both levels with the file and wrote
+nothing.
