@@ -386,7 +386,9 @@ figure, in ps, as the smallest and largest over the ports. For the early
 clock-to-output it gives sign-off's figure minus the model. The release 1.1
 models, which had no early file, are compared with their late table in both
 columns. The figures of release 1.1 come from its views compared in the
-same way, and those of release 1.2 from ``make release`` (section 8.6).
+same way, and those of release 1.2 from ``make release`` (section 8.6). A
+0.00 stands for differences of under 0.001 ps below the figure, within the
+1 fs step of sign-off's table.
 
 .. list-table::
    :header-rows: 1

@@ -133,12 +133,14 @@ check.
 
 The table below gives the smallest and largest model time minus sign-off's
 figure, in ps, and for the early clock-to-output sign-off's figure minus the
-model. Release 1.1's models have no early file, so their late table stands
-in both columns. Both columns come from the check of this release, run on
-views of release 1.1's layouts (which release 1.2 rebuilds exactly) against
-release 1.1's sign-off. The 1.1 column uses release 1.1's model files and
-the 1.2 column those of ``make release`` (runs/, Release 1.2 from a clean
-checkout).
+model. The 1.1 rows come from this release's check, run on the views that
+this work built from release 1.1's databases, against release 1.1's
+sign-off, with release 1.1's model files in place of the new ones. Those
+models have no early file, so their late table stands in both clock
+columns. The 1.2 rows come from the views checks of ``make release``
+(runs/, Release 1.2 from a clean checkout), whose layouts and sign-off
+equal release 1.1's. A 0.00 stands for differences of under 0.001 ps
+below the figure, within the 1 fs step of sign-off's table.
 
 .. list-table::
    :header-rows: 1
