@@ -36,6 +36,19 @@ read_lef $lef_dir/fakeram_256x128.lef $lef_dir/fakeram_256x64.lef
 # has none either, and latches and scan cells are never inferred.
 set_dont_use {DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* DHLx* DLLx* SDF*}
 
+# A level on the updated kit (pri_1000) names its banned cells in
+# LEVEL_DONT_USE, one a line; none of them may be mapped.
+if {[info exists ::env(LEVEL_DONT_USE)] && $::env(LEVEL_DONT_USE) ne ""} {
+  set banned {}
+  set channel [open $::env(LEVEL_DONT_USE)]
+  foreach line [split [read $channel] \n] {
+    if {$line ne "" && ![string match #* $line]} { lappend banned [lindex $line 0] }
+  }
+  close $channel
+  if {![llength $banned]} { error "the list $::env(LEVEL_DONT_USE) names no cell" }
+  set_dont_use $banned
+}
+
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 
 # ---------------------------------------------------------------------------
