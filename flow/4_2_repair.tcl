@@ -50,9 +50,11 @@ set ladders {
 proc next_size {master} {
   if {![regexp {^(INV|BUF|HB)(\w+?)_(ASAP7_75t_\w+)$} $master -> kind size flavor]} { return "" }
   set ladder [dict get $::ladders $kind]
-  set next [lindex $ladder [expr {[lsearch -exact $ladder $size] + 1}]]
-  if {$next eq ""} { return "" }
-  return $kind${next}_$flavor
+  # A size on the level's dont_use list is passed over
+  foreach next [lrange $ladder [expr {[lsearch -exact $ladder $size] + 1}] end] {
+    if {"$kind${next}_$flavor" ni $::level_dont_use} { return $kind${next}_$flavor }
+  }
+  return ""
 }
 
 proc slew_violators {} {

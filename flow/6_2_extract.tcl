@@ -9,10 +9,11 @@ read_def $results_dir/5_3_fill.def
 # ---------------------------------------------------------------------------
 # Extraction
 # ---------------------------------------------------------------------------
-# The kit has one set of extraction rules, so both corners' files hold the
-# same values. Each corner reads its own, as a sign-off session does.
+# The level has one set of extraction rules (the kit's, or the updated
+# kit's for pri_1000), so both corners' files hold the same values. Each
+# corner reads its own, as a sign-off session does.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $level_rcx
 foreach corner {slow fast} {
   write_spef $results_dir/6_final_$corner.spef
 }

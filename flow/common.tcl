@@ -6,8 +6,26 @@ set platform_dir $::env(PLATFORM_DIR)
 set lib_dir      $::env(LIB_DIR)
 set results_dir  $::env(RESULTS_DIR)
 set reports_dir  $results_dir/reports
-set func_sdc     constraints/pri_func.sdc
 set macro_cells  {fakeram_256x128 fakeram_256x64}
+
+# A level other than pri names its constraints, its placement RC, its
+# extraction rules and its list of cells that no step may use. Unset, each
+# is pri's: the installed kit and no list.
+proc level_setting {name default} {
+  expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
+}
+set func_sdc     [level_setting FUNC_SDC constraints/pri_func.sdc]
+set level_set_rc [level_setting LEVEL_SET_RC $platform_dir/setRC.tcl]
+set level_rcx    [level_setting LEVEL_RCX $platform_dir/rcx_patterns.rules]
+set level_dont_use {}
+if {[level_setting LEVEL_DONT_USE ""] ne ""} {
+  set channel [open $::env(LEVEL_DONT_USE)]
+  foreach line [split [read $channel] \n] {
+    if {$line ne "" && ![string match #* $line]} { lappend level_dont_use [lindex $line 0] }
+  }
+  close $channel
+  if {![llength $level_dont_use]} { error "the list $::env(LEVEL_DONT_USE) names no cell" }
+}
 
 file mkdir $reports_dir
 set_thread_count $::env(NUM_CORES)
@@ -32,6 +50,7 @@ proc read_physical_views {} {
 # Slow corner, RVT first as in synthesis
 proc read_timing_views {} {
   read_corner_libraries SS
+  set_level_dont_use
 }
 
 # From the clock tree on, both corners are timed in one session, each for
@@ -40,6 +59,12 @@ proc read_corner_views {} {
   define_corners slow fast
   read_corner_libraries SS -corner slow
   read_corner_libraries FF -corner fast
+  set_level_dont_use
+}
+
+# The level's banned cells are dont_use for every repair and the tree
+proc set_level_dont_use {} {
+  if {[llength $::level_dont_use]} { set_dont_use $::level_dont_use }
 }
 
 # Each group is read at the release that the platform names. FF holds a
@@ -59,7 +84,7 @@ proc read_corner_libraries {kit_corner args} {
 }
 
 proc set_wire_values {} {
-  source $::platform_dir/setRC.tcl
+  source $::level_set_rc
 }
 
 # The clock tree is estimated on M5, the layer that carries most of its

@@ -1,19 +1,29 @@
 # ---------------------------------------------------------------------------
 # flow.mk   Synthesis, layout and hand-off views of pri
 # ---------------------------------------------------------------------------
+# LEVEL selects the layout that the flow builds: pri (the default) or the
+# speed grade pri_1000, whose settings flow/pri_1000.mk gives.
+LEVEL          ?= pri
+ifeq ($(LEVEL),pri_1000)
+include flow/pri_1000.mk
+else ifneq ($(LEVEL),pri)
+$(error LEVEL is pri or pri_1000, not $(LEVEL))
+endif
+
 BUILD_DIR      ?= build/pri
 STAMP_DIR       = $(BUILD_DIR)/stamps
 LOG_DIR         = $(BUILD_DIR)/logs
 RTL_FILES      ?= rtl/pri_pkg.sv $(filter-out rtl/pri_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 include tools/tools.mk
-FUNC_SDC        = constraints/pri_func.sdc
-SDC_FILES       = constraints/pri.sdc $(FUNC_SDC) constraints/pri_shift.sdc
+FUNC_SDC       ?= constraints/pri_func.sdc
+SDC_FILES      ?= constraints/pri.sdc $(FUNC_SDC) constraints/pri_shift.sdc
 FLOW_COMMON     = flow/common.tcl tools/layout_hooks.tcl
+LEVEL_INPUTS   ?=
 
 export RESULTS_DIR = $(BUILD_DIR)
 
-.PHONY: synth floorplan place cts global-route route final gds spef equiv picture picture-routed \
+.PHONY: trial-paths synth floorplan place cts global-route route final gds spef equiv picture picture-routed \
         check-floorplan check-floorplan-bad clock-report clock-report-bad slvt-share slvt-share-bad FORCE
 
 synth:        $(BUILD_DIR)/1_synth.v
@@ -40,11 +50,11 @@ endef
 # ---------------------------------------------------------------------------
 # Synthesis
 # ---------------------------------------------------------------------------
-SYNTH_SETTINGS  = $(RUN_SYNTH) $(RTL_FILES) $(SS_LIBS) $(MACRO_LIBS) $(NUM_CORES)
-LAYOUT_SETTINGS = $(RUN_LAYOUT) $(PLATFORM_DIR) $(LIB_DIR)
+SYNTH_SETTINGS  = $(strip $(RUN_SYNTH) $(RTL_FILES) $(SS_LIBS) $(MACRO_LIBS) $(NUM_CORES) $(LEVEL_SETTINGS))
+LAYOUT_SETTINGS = $(strip $(RUN_LAYOUT) $(PLATFORM_DIR) $(LIB_DIR) $(LEVEL_SETTINGS))
 
-$(STAMP_DIR)/1_synth: $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) FORCE
-	$(call content_stamp,$(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT),$(SYNTH_SETTINGS))
+$(STAMP_DIR)/1_synth: $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(LEVEL_INPUTS) FORCE
+	$(call content_stamp,$(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(LEVEL_INPUTS),$(SYNTH_SETTINGS))
 
 $(BUILD_DIR)/1_synth.v: $(STAMP_DIR)/1_synth
 	@mkdir -p $(LOG_DIR)
@@ -58,8 +68,8 @@ $(BUILD_DIR)/1_synth.v: $(STAMP_DIR)/1_synth
 # Each stage reads the database of the one before and saves its own .odb
 # and .def under its name.
 define layout_stage
-$(STAMP_DIR)/$(1): $(2) flow/$(1).tcl $(SDC_FILES) $(FLOW_COMMON) FORCE
-	$$(call content_stamp,$(2) flow/$(1).tcl $(SDC_FILES) $(FLOW_COMMON),$(LAYOUT_SETTINGS))
+$(STAMP_DIR)/$(1): $(2) flow/$(1).tcl $(SDC_FILES) $(FLOW_COMMON) $(LEVEL_INPUTS) FORCE
+	$$(call content_stamp,$(2) flow/$(1).tcl $(SDC_FILES) $(FLOW_COMMON) $(LEVEL_INPUTS),$(LAYOUT_SETTINGS))
 
 $(BUILD_DIR)/$(1).odb: $(STAMP_DIR)/$(1)
 	@mkdir -p $(LOG_DIR)
@@ -97,8 +107,8 @@ $(BUILD_DIR)/6_final.gds: $(STAMP_DIR)/6_1_gds
 	$(RUN_KLAYOUT) flow/6_1_gds.py $(BUILD_DIR)/5_3_fill.def $@ > $(LOG_DIR)/6_1_gds.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/6_1_gds.log; exit 1; }
 
-$(STAMP_DIR)/6_2_extract: $(BUILD_DIR)/5_3_fill.odb flow/6_2_extract.tcl $(SDC_FILES) $(FLOW_COMMON) FORCE
-	$(call content_stamp,$(BUILD_DIR)/5_3_fill.def flow/6_2_extract.tcl $(SDC_FILES) $(FLOW_COMMON),$(RUN_OPENROAD) $(PLATFORM_DIR) $(LIB_DIR))
+$(STAMP_DIR)/6_2_extract: $(BUILD_DIR)/5_3_fill.odb flow/6_2_extract.tcl $(SDC_FILES) $(FLOW_COMMON) $(LEVEL_INPUTS) FORCE
+	$(call content_stamp,$(BUILD_DIR)/5_3_fill.def flow/6_2_extract.tcl $(SDC_FILES) $(FLOW_COMMON) $(LEVEL_INPUTS),$(strip $(RUN_OPENROAD) $(PLATFORM_DIR) $(LIB_DIR) $(LEVEL_SETTINGS)))
 
 $(BUILD_DIR)/6_final_slow.spef: $(STAMP_DIR)/6_2_extract
 	$(RUN_OPENROAD) flow/6_2_extract.tcl > $(LOG_DIR)/6_2_extract.log 2>&1 \
@@ -150,3 +160,11 @@ picture-routed: $(BUILD_DIR)/5_3_fill.odb
 	PICTURE_DEF=$(BUILD_DIR)/5_3_fill.def PICTURE_PNG=$(BUILD_DIR)/routed.png PICTURE_WIRES=1 \
 	  $(RUN_OPENROAD) flow/picture.tcl > $(LOG_DIR)/picture_routed.log 2>&1
 	convert $(BUILD_DIR)/routed.png -resize 60% -colors 16 doc/images/routed.png
+
+# Worst path of each planned risk group on a placed stage (the trial)
+trial-paths: $(BUILD_DIR)/3_3_detail_place.odb
+	for stage in 3_1_global_place 3_3_detail_place; do \
+	  TRIAL_STAGE=$$stage $(RUN_LAYOUT) flow/trial_paths.tcl > $(LOG_DIR)/trial_paths_$$stage.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/trial_paths_$$stage.log; exit 1; }; \
+	  sed -n '1,/^=== /p' $(BUILD_DIR)/reports/trial_paths_$$stage.txt | head -n -1; \
+	done

@@ -1,7 +1,7 @@
 # ---------------------------------------------------------------------------
 # pri.toml   Sign-off configuration of pri
 # ---------------------------------------------------------------------------
-include = ["signoff/pri.limits.toml", "signoff/pri_common.toml"]
+include = ["signoff/pri.limits.toml", "signoff/pri_common.toml", "signoff/pri_modes.toml"]
 design  = "design.json"
 
 # The routed and filled layout is given as its DEF, which sign-off's own

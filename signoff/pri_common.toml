@@ -1,19 +1,10 @@
 # ---------------------------------------------------------------------------
-# pri_common.toml   Modes, ports, scan and crossings of pri and pri_eco
+# pri_common.toml   Ports, macros, scan and crossings of every level
 # ---------------------------------------------------------------------------
 # The kit-update ECO changes cells, not the function, the ports or the
-# constraints, so both levels share these entries.
-
-# ---------------------------------------------------------------------------
-# Modes
-# ---------------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc  = ["constraints/pri_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/pri_shift.sdc"]
+# constraints, and the speed grade pri_1000 keeps pri's function, ports,
+# scan and crossings, so the three levels share these entries. Each level
+# names its modes (signoff/pri_modes.toml for pri and pri_eco).
 
 # ---------------------------------------------------------------------------
 # Ports without a budget of their own

@@ -1,7 +1,7 @@
 # ---------------------------------------------------------------------------
 # pri_eco.toml   Sign-off configuration of the kit-update ECO level
 # ---------------------------------------------------------------------------
-include = ["signoff/pri_eco.limits.toml", "signoff/pri_common.toml"]
+include = ["signoff/pri_eco.limits.toml", "signoff/pri_common.toml", "signoff/pri_modes.toml"]
 design  = "design.json"
 
 # The kit update changes no function, so the frozen synthesized netlist
