@@ -31,6 +31,60 @@ foreach inst [$block getInsts] {
     dict set touched $net 1
   }
 }
+# The nets of violations that the last detailed route left (the router's
+# report, ECO_REROUTE_DRC) lose their wires too, and so does every net with
+# a wire on the violation's layer within ECO_REROUTE_MARGIN um of it, so
+# that the route below lays them again together.
+proc wires_near {layer_name x0 y0 x1 y1} {
+  set found {}
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set box [$wire getBBox]
+    if {[$box xMin] > $x1 || [$box xMax] < $x0 || [$box yMin] > $y1 || [$box yMax] < $y0} continue
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {[$shape isVia] || [[$shape getTechLayer] getName] ne $layer_name} continue
+      if {[$shape xMin] <= $x1 && [$shape xMax] >= $x0 && [$shape yMin] <= $y1 && [$shape yMax] >= $y0} {
+        lappend found $net
+        break
+      }
+    }
+  }
+  return $found
+}
+
+set rerouted {}
+if {[info exists ::env(ECO_REROUTE_DRC)] && $::env(ECO_REROUTE_DRC) ne ""} {
+  set margin [expr {[info exists ::env(ECO_REROUTE_MARGIN)] ? $::env(ECO_REROUTE_MARGIN) : 0}]
+  set channel [open $::env(ECO_REROUTE_DRC)]
+  set text [read $channel]
+  close $channel
+  set pattern {srcs:((?:\s+\S+:\S+)+)\s+bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)}
+  foreach {match sources x0 y0 x1 y1 layer} [regexp -all -inline $pattern $text] {
+    set nets {}
+    foreach {source name} [regexp -all -inline {net:(\S+)} $sources] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { error "$::env(ECO_REROUTE_DRC): no net $name" }
+      lappend nets $net
+    }
+    if {$margin > 0} {
+      set box [lmap value [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]] {
+        ord::microns_to_dbu $value
+      }]
+      lappend nets {*}[wires_near $layer {*}$box]
+    }
+    foreach net $nets {
+      if {![dict exists $touched $net]} { lappend rerouted [$net getName] }
+      dict set touched $net 1
+    }
+  }
+  if {[regexp -all {violation type} $text] && ![llength $rerouted]} {
+    puts "the violations of $::env(ECO_REROUTE_DRC) are all on touched nets"
+  }
+}
 set destroyed 0
 foreach net [dict keys $touched] {
   set wire [$net getWire]
@@ -84,6 +138,7 @@ if {[dict size $touched]} {
 
 write_report ${output}.txt {
   puts "touched nets       [dict size $touched]"
+  puts "rerouted for the last route's violations: [join [lsort -unique $rerouted] {, }]"
   puts "wires destroyed    $destroyed"
   puts "overflowing edges  $overflow"
   puts "router violations  $violations"

@@ -4,7 +4,7 @@
 source flow/common.tcl
 read_physical_views
 read_corner_views
-read_def $results_dir/5_3_fill.def
+read_def $results_dir/[level_setting FINAL_STAGE 5_3_fill].def
 
 # ---------------------------------------------------------------------------
 # Extraction

@@ -50,7 +50,6 @@ proc read_physical_views {} {
 # Slow corner, RVT first as in synthesis
 proc read_timing_views {} {
   read_corner_libraries SS
-  set_level_dont_use
 }
 
 # From the clock tree on, both corners are timed in one session, each for
@@ -59,10 +58,10 @@ proc read_corner_views {} {
   define_corners slow fast
   read_corner_libraries SS -corner slow
   read_corner_libraries FF -corner fast
-  set_level_dont_use
 }
 
-# The level's banned cells are dont_use for every repair and the tree
+# The level's banned cells are dont_use for every repair and the tree. The
+# timer takes the list once a design is linked, so load_stage sets it.
 proc set_level_dont_use {} {
   if {[llength $::level_dont_use]} { set_dont_use $::level_dont_use }
 }
@@ -100,6 +99,7 @@ proc set_tree_wire_values {} {
 proc load_stage {name {views read_timing_views}} {
   read_db $::results_dir/$name.odb
   $views
+  set_level_dont_use
   set_wire_values
 }
 

@@ -25,6 +25,7 @@ proc ports_of {pattern} {
 
 # name  -from/-to arguments
 set groups [list \
+  "pcie_rsp_valid (pri worst)" [list -from [ports_of pcie_rsp_valid]] \
   "message inputs"            [list -from [ports_of {pcie_rsp_valid pcie_rsp_data* pcie_req_ready}]] \
   "message outputs"           [list -to   [ports_of {pcie_req_valid pcie_req_data* pcie_rsp_ready}]] \
   "cluster inputs"            [list -from [ports_of {flt*_valid flt*_data* rpl*_ready}]] \
