@@ -25,8 +25,10 @@ help:
 	@echo "make scan-shift shift test of every scan chain of SIM_NETLIST, the placed netlist by default"
 	@echo "make xcheck    no unknown control output after reset, on the RTL (xcheck-netlist on SIM_NETLIST)"
 	@echo "make eco       the kit-update ECO on the frozen layout, under build/pri_eco"
-	@echo "make signoff   both levels from a clean checkout to GDS, their own checks, then the whole sign-off of each"
-	@echo "make release   make signoff with the release bars, then the hand-off views of both levels and their checks"
+	@echo "make LEVEL=pri_1000 place   the same for the speed grade, under build/pri_1000"
+	@echo "make grade-early the speed grade's early sign-off on its placed design"
+	@echo "make signoff   the three levels from a clean checkout to GDS, their own checks, then the whole sign-off of each"
+	@echo "make release   make signoff with the release bars, then the hand-off views of the three levels and their checks"
 
 # ---------------------------------------------------------------------------
 # Landing checks
@@ -43,17 +45,20 @@ mutants:
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
-# Both levels from the sources: the frozen layout to GDS and parasitics, the
-# kit-update ECO on it, the project's own checks on each, then the whole
-# sign-off run of each level, which writes its main figures to
-# runs/signoff.csv (commit that file after the run). Every piece runs even
-# when an earlier one fails. The target fails if any did, except an own
-# check whose miss stands in signoff/pending under its key (a key without a
-# colon, such as eco_changes).
+# The three levels from the sources: the frozen layout to GDS and
+# parasitics, the kit-update ECO on it and the speed grade pri_1000 to GDS,
+# the project's own checks on each, then the whole sign-off run of each
+# level, which writes its main figures to runs/signoff.csv (commit that
+# file after the run). Every piece runs even when an earlier one fails. The
+# target fails if any did, except an own check whose miss stands in
+# signoff/pending under its key (a key without a colon, such as eco_changes,
+# or pri_1000_clock_report for the grade).
 OWN_CHECKS_PRI = clock-report slvt-share xcheck
 OWN_CHECKS_ECO = eco-banned eco-changes eco-macros eco-clock-report eco-slvt-share eco-scan-shift eco-xcheck-netlist
+OWN_CHECKS_GRADE = grade-clock-report grade-slvt-share grade-banned grade-floorplan grade-scan-shift \
+                 grade-xcheck-netlist
 
-signoff: gds spef eco-gds eco-final
+signoff: gds spef eco-gds eco-final grade-final
 	@status=0; \
 	run() { key=$$1; shift; "$$@" && return 0; \
 	  if grep -q "^$$key " signoff/pending; then echo "make signoff: $$key fails, listed in signoff/pending"; \
@@ -61,14 +66,17 @@ signoff: gds spef eco-gds eco-final
 	for check in $(OWN_CHECKS_PRI); do run $$(echo $$check | tr - _) $(MAKE) $$check; done; \
 	run scan_shift $(MAKE) scan-shift xcheck-netlist SIM_NETLIST=$(BUILD_DIR)/5_3_fill.v; \
 	for check in $(OWN_CHECKS_ECO); do run $$(echo $$check | tr - _) $(MAKE) $$check; done; \
+	for check in $(OWN_CHECKS_GRADE); do run pri_1000_$$(echo $${check#grade-} | tr - _) $(MAKE) $$check; done; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/pri || status=1; \
 	signoff run signoff/pri_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/pri_eco || status=1; \
+	signoff run signoff/pri_1000.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/pri_1000 || status=1; \
 	echo "make signoff: exit $$status"; exit $$status
 
 # Release: the same run with the release bars, under which an open item of
 # sign-off fails and the figures are compared with runs/signoff.csv, which
-# a release run may not write. Then the hand-off views of both levels, their
-# checks against this sign-off and the pin order of the two levels compared. A
+# a release run may not write. Then the hand-off views of the three levels,
+# their checks against this sign-off, the pin order of pri and pri_eco
+# compared in full and that of pri and pri_1000 by edge, order and layer. A
 # failing views check is treated as an own check: listed under its key in
 # signoff/pending, it is reported and does not fail the target.
 release:
@@ -77,12 +85,66 @@ release:
 	  if grep -q "^$$key " signoff/pending; then echo "make release: $$key fails, listed in signoff/pending"; \
 	  else status=1; fi; }; \
 	$(MAKE) signoff SIGNOFF_FLAGS=--release || status=1; \
-	for level in pri pri_eco; do \
+	for level in pri pri_eco pri_1000; do \
 	  $(MAKE) -j4 views VIEWS_LEVEL=$$level || status=1; \
 	  run views_check_$$level $(MAKE) -j4 views-check VIEWS_LEVEL=$$level; \
 	done; \
 	$(MAKE) pin-order-compare || status=1; \
+	$(MAKE) pin-order-compare-grade || status=1; \
 	echo "make release: exit $$status"; exit $$status
+
+# ---------------------------------------------------------------------------
+# Speed grade pri_1000
+# ---------------------------------------------------------------------------
+# The grade's layout is built by the same flow with LEVEL=pri_1000, into
+# build/pri_1000. Its own checks are pri's, on its databases, with the
+# zero-banned check of the updated kit and the floorplan check held to its
+# fixed outline.
+GRADE           = $(MAKE) --no-print-directory LEVEL=pri_1000
+GRADE_DIR       = build/pri_1000
+GRADE_FINAL     = $(GRADE_DIR)/5_7_eco_fill
+
+.PHONY: grade-place grade-final grade-early grade-bench grade-picture $(OWN_CHECKS_GRADE)
+
+grade-place:
+	$(GRADE) place
+
+grade-final:
+	$(GRADE) gds spef
+
+grade-early:
+	$(GRADE) place
+	signoff run signoff/pri_1000.toml --early $(GRADE_DIR)/3_3_detail_place.def -j $(SIGNOFF_JOBS) --out build/signoff/early-grade
+
+grade-bench:
+	signoff run signoff/pri_1000.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench-grade
+
+# doc/images/routed_pri_1000.png, the grade's final layout with its wires
+grade-picture:
+	$(GRADE) $(GRADE_FINAL).odb
+	@mkdir -p $(GRADE_DIR)/logs
+	PICTURE_DEF=$(GRADE_FINAL).def PICTURE_PNG=$(GRADE_DIR)/routed.png PICTURE_WIRES=1 \
+	  $(RUN_OPENROAD) flow/picture.tcl > $(GRADE_DIR)/logs/picture_routed.log 2>&1
+	convert $(GRADE_DIR)/routed.png -resize 60% -colors 16 doc/images/routed_pri_1000.png
+
+grade-clock-report:
+	$(GRADE) clock-report
+
+grade-slvt-share:
+	$(GRADE) slvt-share
+
+grade-banned: build/kit/banned_cells.txt
+	python3 scripts/eco_banned.py $(GRADE_FINAL).def build/kit/banned_cells.txt
+
+grade-floorplan:
+	$(GRADE) check-floorplan
+
+grade-scan-shift:
+	$(MAKE) --no-print-directory scan-shift SIM_NETLIST=$(GRADE_FINAL).v SIM_DIR=build/sim/pri_1000/scan_shift \
+	  SCAN_REPORT=$(GRADE_DIR)/reports/3_2_scan_chains.txt
+
+grade-xcheck-netlist:
+	$(MAKE) --no-print-directory xcheck-netlist SIM_NETLIST=$(GRADE_FINAL).v SIM_DIR=build/sim/pri_1000/xcheck
 
 early: $(BUILD_DIR)/3_3_detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_3_detail_place.def -j $(SIGNOFF_JOBS) --out build/signoff/early

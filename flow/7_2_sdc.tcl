@@ -10,6 +10,8 @@ set views_dir $::env(VIEWS_DIR)
 set corner    $::env(VIEWS_CORNER)
 set mode      $::env(VIEWS_MODE)
 set sdc_file  $views_dir/sdc/pri_${mode}_$corner.sdc
+# The level's mode files: pri's, or the grade's (VIEWS_SDC_STEM)
+set mode_sdc  [level_setting VIEWS_SDC_STEM constraints/pri]_$mode.sdc
 
 read_physical_views
 read_corner_libraries $corner
@@ -106,7 +108,7 @@ proc set_case_analysis {value objects} {
 }
 
 set ::clock_tree_built 1
-read_constraints constraints/pri_$mode.sdc
+read_constraints $mode_sdc
 rename set_case_analysis {}
 rename plain_set_case_analysis set_case_analysis
 file mkdir $views_dir/sdc
@@ -143,7 +145,7 @@ close $body
 file delete $sdc_file.body
 
 set channel [open $sdc_file w]
-puts $channel "# pri_${mode}_$corner.sdc, written by flow/7_2_sdc.tcl from constraints/pri_$mode.sdc"
+puts $channel "# pri_${mode}_$corner.sdc, written by flow/7_2_sdc.tcl from $mode_sdc"
 puts $channel "# Stand-alone: the port budgets count from the reference registers below, whose"
 puts $channel "# clock arrival at $corner the sign-off procedures chose as nearest the mean. Times in ps."
 foreach row $resolved {

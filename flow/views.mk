@@ -1,10 +1,11 @@
 # ---------------------------------------------------------------------------
 # views.mk   Hand-off views of a level's final database
 # ---------------------------------------------------------------------------
-# make views VIEWS_LEVEL=pri|pri_eco [VIEWS_DIR=...] [VIEWS_SIGNOFF=...]
+# make views VIEWS_LEVEL=pri|pri_eco|pri_1000 [VIEWS_DIR=...] [VIEWS_SIGNOFF=...]
 .PHONY: views views-check views-check-bad views-check-bad-model views-check-bad-hold views-check-bad-shift views-sdc-check \
         views-sdc-check-bad views-sdc-check-bad-shift \
-        pin-order-check pin-order-check-bad pin-order-compare pin-order-compare-bad
+        pin-order-check pin-order-check-bad pin-order-compare pin-order-compare-bad \
+        pin-order-compare-grade pin-order-compare-grade-bad
 
 # ---------------------------------------------------------------------------
 # Level
@@ -29,9 +30,23 @@ VIEWS_VERILOG   = $(VIEWS_SOURCE)/eco_final.v
 VIEWS_RC_RULES  = build/kit/rcx_patterns.rules
 VIEWS_SET_RC    = build/kit/setRC.tcl
 VIEWS_CONFIG    = signoff/pri_eco.toml
+else ifeq ($(VIEWS_LEVEL),pri_1000)
+VIEWS_SOURCE    = build/pri_1000
+VIEWS_DB        = $(VIEWS_SOURCE)/5_7_eco_fill.odb
+VIEWS_DEF       = $(VIEWS_SOURCE)/5_7_eco_fill.def
+VIEWS_GDS       = $(VIEWS_SOURCE)/6_final.gds
+VIEWS_VERILOG   = $(VIEWS_SOURCE)/5_7_eco_fill.v
+VIEWS_RC_RULES  = build/kit/rcx_patterns.rules
+VIEWS_SET_RC    = build/kit/setRC.tcl
+VIEWS_CONFIG    = signoff/pri_1000.toml
+VIEWS_SDC_STEM  = constraints/pri_1000
 else
-$(error VIEWS_LEVEL is pri or pri_eco, not $(VIEWS_LEVEL))
+$(error VIEWS_LEVEL is pri, pri_eco or pri_1000, not $(VIEWS_LEVEL))
 endif
+
+# The mode files are constraints/STEM_MODE.sdc: pri's for pri and pri_eco
+VIEWS_SDC_STEM ?= constraints/pri
+VIEWS_SDC_FILES = $(VIEWS_SDC_STEM).sdc $(foreach mode,func shift,$(VIEWS_SDC_STEM)_$(mode).sdc)
 
 # The level folders belong to the flow and the ECO, so the views have a
 # folder of their own.
@@ -47,7 +62,7 @@ VIEWS_MODES     = func shift
 # flow builds, so that a views target never rebuilds or restamps a level.
 views_input     = $(abspath $(1))
 
-VIEWS_ENV       = RESULTS_DIR=$(VIEWS_DIR) VIEWS_DIR=$(VIEWS_DIR)
+VIEWS_ENV       = RESULTS_DIR=$(VIEWS_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC_STEM=$(VIEWS_SDC_STEM)
 VIEWS_LOG       = $(VIEWS_DIR)/logs
 RUN_VIEWS_PY    = python3
 
@@ -120,7 +135,7 @@ endef
 define views_mode_corner
 $(VIEWS_DIR)/sdc/pri_$(1)_$(2).sdc $(VIEWS_DIR)/work/pri_$(1)_$(2)_model.sdc \
 $(if $(filter func,$(1)),$(VIEWS_DIR)/work/port_times_func_$(2).tsv) &: $(VIEWS_DIR)/netlist/pri.v \
-    $(VIEWS_DIR)/spef/pri_$(2).spef flow/7_2_sdc.tcl $(SDC_FILES) $(FLOW_COMMON)
+    $(VIEWS_DIR)/spef/pri_$(2).spef flow/7_2_sdc.tcl $(VIEWS_SDC_FILES) $(FLOW_COMMON)
 	$$(call views_run,$(VIEWS_ENV) VIEWS_CORNER=$(2) VIEWS_MODE=$(1) VIEWS_SPEF=$(VIEWS_DIR)/spef/pri_$(2).spef \
 	  $(RUN_OPENROAD) flow/7_2_sdc.tcl,7_2_sdc_$(1)_$(2))
 
@@ -262,3 +277,20 @@ pin-order-compare-bad: $(VIEWS_DIR)/pins/pri_pins.tsv
 	@$(RUN_VIEWS_PY) scripts/compare_pin_order.py $< $(VIEWS_DIR)/bad/pri_pins.tsv > $(VIEWS_DIR)/bad/pin_order_compare.txt 2>&1; \
 	  status=$$?; cat $(VIEWS_DIR)/bad/pin_order_compare.txt; \
 	  [ $$status -eq 1 ] && grep -q '^PIN ORDER COMPARE FAIL' $(VIEWS_DIR)/bad/pin_order_compare.txt
+
+# The speed grade keeps pri's pins on its own outline: the same pins on the
+# same edges, in the same order and on the same layers, spread along its
+# longer edges, so the rectangles and the outline are not compared.
+PIN_ORDER_GRADE ?= $(VIEWS_ROOT)/pri_1000/pins/pri_pins.tsv
+
+pin-order-compare-grade:
+	$(RUN_VIEWS_PY) scripts/compare_pin_order.py --order-only $(PIN_ORDER_A) $(PIN_ORDER_GRADE)
+
+# The order-only comparison must fail on the grade's file with two pins swapped.
+pin-order-compare-grade-bad:
+	@mkdir -p $(VIEWS_ROOT)/pri_1000/bad
+	$(RUN_VIEWS_PY) tests/cases/pin_order_bad.py $(PIN_ORDER_GRADE) $(VIEWS_ROOT)/pri_1000/bad/pri_pins_swapped.tsv
+	@$(RUN_VIEWS_PY) scripts/compare_pin_order.py --order-only $(PIN_ORDER_A) $(VIEWS_ROOT)/pri_1000/bad/pri_pins_swapped.tsv \
+	  > $(VIEWS_ROOT)/pri_1000/bad/pin_order_compare_grade.txt 2>&1; \
+	  status=$$?; cat $(VIEWS_ROOT)/pri_1000/bad/pin_order_compare_grade.txt; \
+	  [ $$status -eq 1 ] && grep -q '^PIN ORDER COMPARE FAIL' $(VIEWS_ROOT)/pri_1000/bad/pin_order_compare_grade.txt

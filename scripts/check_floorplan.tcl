@@ -42,6 +42,14 @@ set quarter     [expr {$core_width / 4.0}]
 set aspect [expr {$core_width / $core_height}]
 verdict outline [expr {abs($aspect - 1.4) <= 0.02}] [format "core %.2f x %.2f um, aspect %.3f" $core_width $core_height $aspect]
 
+# A level whose outline is fixed names it (CHECK_CORE, width and height in
+# um), and its core must be exactly that.
+if {[info exists ::env(CHECK_CORE)] && [string trim $::env(CHECK_CORE)] ne ""} {
+  lassign $::env(CHECK_CORE) fixed_width fixed_height
+  verdict fixed_outline [expr {abs($core_width - $fixed_width) < 0.0005 && abs($core_height - $fixed_height) < 0.0005}] \
+    [format "core %.3f x %.3f um, fixed %.3f x %.3f um" $core_width $core_height $fixed_width $fixed_height]
+}
+
 set used 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

@@ -35,9 +35,13 @@ def read(path):
 
 
 def main():
-    if len(sys.argv) != 3:
+    arguments = sys.argv[1:]
+    order_only = "--order-only" in arguments
+    if order_only:
+        arguments.remove("--order-only")
+    if len(arguments) != 2:
         raise SystemExit(__doc__)
-    first, second = sys.argv[1:]
+    first, second = arguments
     absent = [path for path in (first, second) if not os.path.exists(path)]
     if absent:
         print(f"PIN ORDER COMPARE FAIL: {' and '.join(absent)} missing")
@@ -46,14 +50,14 @@ def main():
     rows_b, outline_b = read(second)
     faults = []
     for name in ("die", "core"):
-        if outline_a[name] != outline_b[name]:
+        if not order_only and outline_a[name] != outline_b[name]:
             faults.append(f"{name}: {' '.join(outline_a[name])} against {' '.join(outline_b[name])}")
     for key in sorted(set(rows_a) | set(rows_b)):
         a, b = rows_a.get(key), rows_b.get(key)
         if a is None or b is None:
             present = a or b
             faults.append(f"{key[0]} {key[1]}: {present[2]} only in {'the first' if a else 'the second'} file")
-        elif a[2:] != b[2:]:
+        elif (a[2:4] != b[2:4]) if order_only else (a[2:] != b[2:]):
             differs = [column for column, x, y in zip(COLUMNS[2:], a[2:], b[2:]) if x != y]
             faults.append(f"{key[0]} {key[1]}: {a[2]} against {b[2]} ({', '.join(differs)} differ)")
     edges = sorted({edge for edge, _ in rows_a})
@@ -65,7 +69,10 @@ def main():
     if faults:
         print(f"PIN ORDER COMPARE FAIL: {len(faults)} differences")
         sys.exit(1)
-    print("PIN ORDER COMPARE PASS: same pins, edges, order, layers and rectangles")
+    if order_only:
+        print("PIN ORDER COMPARE PASS: same pins, edges, order and layers (outlines and rectangles not compared)")
+    else:
+        print("PIN ORDER COMPARE PASS: same pins, edges, order, layers and rectangles")
 
 
 if __name__ == "__main__":

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ---------------------------------------------------------------------------
-# run_tests.sh   Landing checks of pri, with a pass and fail count
+# run_tests.sh   Landing checks of the three levels, with a pass and fail count
 # ---------------------------------------------------------------------------
 set -u
 cd "$(dirname "$0")/.."
@@ -58,6 +58,16 @@ step eco_changes_bad_input make eco-changes-bad
 step eco_changes_hold_bad_input make eco-changes-hold-bad
 step eco_macros_bad_input make eco-macros-bad
 step signoff_early_eco signoff run signoff/pri_eco.toml --early build/pri/1_synth.v -j 8 --out build/signoff/ci-early-eco
+
+# Speed grade pri_1000: the locked bench at 1000 MHz, the flow to placement
+# on the updated kit, its floorplan check and its bad inputs, and the early
+# sign-off of the placed design
+step signoff_grade_bench signoff run signoff/pri_1000.toml --only lock,design,bench -j 8 --out build/signoff/ci-grade-bench
+step grade_flow make LEVEL=pri_1000 place
+step grade_floorplan make grade-floorplan
+step grade_floorplan_bad_input make LEVEL=pri_1000 check-floorplan-bad
+step grade_floorplan_bad_outline make LEVEL=pri_1000 check-floorplan-bad-outline
+step signoff_early_grade signoff run signoff/pri_1000.toml --early build/pri_1000/3_3_detail_place.def -j 8 --out build/signoff/ci-early-grade
 
 # Four-state simulation of the RTL and the placed netlist
 step xcheck make xcheck
