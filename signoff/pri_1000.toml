@@ -7,9 +7,11 @@
 include = ["signoff/pri_1000.limits.toml", "signoff/pri_common.toml"]
 design  = "design_pri_1000.json"
 
+# The final database is that of the grade's scripted ECO stage on its
+# routed layout (flow/pri_1000_eco.mk).
 [files]
 synth = "build/pri_1000/1_synth.v"
-def   = "build/pri_1000/5_3_fill.def"
+def   = "build/pri_1000/5_7_eco_fill.def"
 gds   = "build/pri_1000/6_final.gds"
 
 # ---------------------------------------------------------------------------
