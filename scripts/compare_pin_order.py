@@ -1,10 +1,15 @@
 # ---------------------------------------------------------------------------
 # compare_pin_order.py   Two pin order files compared pin by pin
 # ---------------------------------------------------------------------------
-"""Usage: compare_pin_order.py FIRST SECOND
+"""Usage: compare_pin_order.py [--order-only] FIRST SECOND
 
 Passes when both files hold the same pins on the same edges, in the same
 order, on the same layers and with the same rectangles (to the nanometre).
+
+With --order-only, for levels of different outlines such as pri and the
+speed grade pri_1000, the outline, the rectangles and the supply pins over
+the area (whose count follows the die's width) are left out: the same
+signal pins on the same edges, in the same order, on the same layers.
 """
 import os
 import sys
@@ -48,6 +53,11 @@ def main():
         sys.exit(1)
     rows_a, outline_a = read(first)
     rows_b, outline_b = read(second)
+    if order_only:
+        supplies = [sum(1 for edge, _ in rows if edge == "area") for rows in (rows_a, rows_b)]
+        print(f"supply pins over the area: {supplies[0]} and {supplies[1]}, not compared")
+        rows_a = {key: row for key, row in rows_a.items() if key[0] != "area"}
+        rows_b = {key: row for key, row in rows_b.items() if key[0] != "area"}
     faults = []
     for name in ("die", "core"):
         if not order_only and outline_a[name] != outline_b[name]:
@@ -70,7 +80,7 @@ def main():
         print(f"PIN ORDER COMPARE FAIL: {len(faults)} differences")
         sys.exit(1)
     if order_only:
-        print("PIN ORDER COMPARE PASS: same pins, edges, order and layers (outlines and rectangles not compared)")
+        print("PIN ORDER COMPARE PASS: same signal pins, edges, order and layers (outlines, rectangles and supply pins not compared)")
     else:
         print("PIN ORDER COMPARE PASS: same pins, edges, order, layers and rectangles")
 
