@@ -533,3 +533,92 @@ of release 1.1" and "Release 1.1" are the records of that name in runs/.
        the banned list as dont_use.
      - Zero-banned check (make eco-banned) on the ECO database in
        Release 1.1, and its bad input in CI
+
+4 Speed grade pri_1000
+======================
+
+The plan of a third level, ``pri_1000``, at 1000 MHz on the updated kit
+(Waddington-PRI architecture, section 11) was reviewed once, after release
+1.2, from the requirements, the whole plan, the draft limits and the release
+1.2 records, and four cases were found. Severity follows section 1. "Grade
+trial" and "Grade closure" are the records of that name in runs/.
+
+The grade keeps ``rtl/`` as released: its trial left every planned risk
+group positive at placement (section 14.2 of the specification), so no
+register was added between the coalescing compare and the resolve, and the
+cases G-1 and G-2, which arise only with that register, cannot arise. The
+protocol model is therefore not given an added stage; the table says so for
+each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 7 33 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G-1
+     - With a register added between the coalescing compare and the
+       resolve, ports 0 to 3 fault on page 3001 in cycles 0 to 3. Fault C
+       compares in cycle 4, when A's entry is not yet written, F4 holds
+       another allocation and the key one stage ahead (B) joins rather
+       than allocates. A's allocation in F4 then converts misses only in
+       the resolve queues, so C, in the added register, allocates a second
+       entry: two Page Requests for one page.
+     - high
+     - Not needed: no register was added between compare and resolve,
+       because the trial read the coalescing paths with margin at 1000 MHz
+       (key broadcast +69.5 ps, into the slot tags +60.3 ps, resolve
+       +75.5 ps at SS after placement). The grade's lookup is ``pri``'s,
+       whose conversion rules the protocol model already checks. Had the
+       split been made, the plan's three rules and the added stage in the
+       model would have been required.
+     - This table (no split). The locked bench's test=coalesce (faults on
+       one page in consecutive cycles) passes on the grade at 1000 MHz in
+       its whole sign-off (Grade closure); the pipeline protocol model is
+       ``pri``'s and was not run again, since the grade's pipeline is
+       ``pri``'s
+   * - G-2
+     - The intake FIFO keeps a fault until it is resolved and has 4
+       entries. With resolve one cycle later a fault is held from E0 to
+       E4, all 4 entries are full after each edge, ready falls every fifth
+       cycle, and test=runs (32 faults back to back on one port, accepted
+       one a cycle) fails at the fifth.
+     - high
+     - Not needed: with no added stage, a fault is held from E0 to E3 as
+       in ``pri``, and the 4-entry intake and resolve queues keep one
+       fault a cycle on each port.
+     - This table (no split). The locked bench's test=runs and the
+       workload pass on the grade at 1000 MHz (4,000 M descriptors/s,
+       fault to Page Request 5 cycles, response to replay 7 cycles), in
+       its whole sign-off (Grade closure)
+   * - G-3
+     - In ``pri``'s core of 47,034 um2, the grade's logic and macros
+       would start at 59.2% against the specification's 52%, and at about
+       64.6% after detailed placement.
+     - medium
+     - The grade has its own outline from its trial synthesis: 14,168.3
+       um2 of cells and 11,938.1 um2 of macros at 52%, 1.4 to 1, rounded
+       to 8 sites and 8 rows, gives a core of 265.248 by 190.080 um (die
+       269.568 by 194.400 um, 52,404.0 um2) that starts at 51.8%. It was
+       fixed at the grade's RTL freeze (f375062), and die_area_um2 at most
+       52,405 is a goal of its sign-off configuration. Pins keep ``pri``'s
+       edges, order and layers.
+     - Grade trial; the grade's floorplan check (make grade-floorplan,
+       with its fixed-outline item and the bad inputs
+       check-floorplan-bad and check-floorplan-bad-outline, in CI); the
+       die_area_um2 goal in its whole sign-off; the order-only pin
+       comparison with ``pri`` (make pin-order-compare-grade)
+   * - G-4
+     - cells = 210,000 is twice the estimate of 105,000, and the size check
+       allows 1.5 times the setting, so synthesis may reach 315,000 cells
+       before it fails.
+     - low
+     - None, as the review says: the setting is a ceiling against a
+       runaway synthesis. The measured count is reported against the
+       estimate.
+     - Grade trial: 96,652 synthesized cells and the 9 macros (the
+       size check counts 96,482 logic cells), against the estimate of
+       about 105,000; README cells row

@@ -1497,3 +1497,121 @@ faults pin entries, and at most 16 of the 24 or more entries are pinned, so a
 waiting miss finds a free entry once groups have been answered. The pipeline
 model checks that every state can reach an empty block. The bench run
 test=limits fills the coalescing table with distinct pages and no response.
+
+14 Speed grade pri_1000
+=======================
+
+``pri_1000`` is a third level of the block for the 8.0 Gb/s HBM3 part: the
+same function, ports, widths and ``COALESCE_ENTRIES`` (24) as ``pri``, with
+clk at 1000 MHz, one eighth of 8.0 Gb/s. It is implemented in full, from
+synthesis to GDS, on the updated kit of section 11, because that kit has
+arrived and a new implementation takes it from its first synthesis. ``pri``
+and ``pri_eco`` stay as released.
+
+14.1 What the grade keeps and changes
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Item
+     - pri_1000
+   * - RTL
+     - ``rtl/`` of release 1.2, byte for byte: the trial called for no RTL
+       change (section 14.2), so the grade has no RTL patch. RTL freeze at
+       commit f375062.
+   * - Clocks
+     - clk 1000 ps in func (1000 MHz), hclk 4.0 ns (250 MHz, asynchronous
+       to clk); both 10 ns in shift. Uncertainty 35 ps setup and 8 ps hold;
+       derates 5% early and late, 10% on the SRAMs. Constraints
+       constraints/pri_1000_func.sdc and pri_1000_shift.sdc, copies of
+       ``pri``'s that differ only in the clk period.
+   * - Port budgets
+     - ``pri``'s (section 9): 460 ps on the cluster ports, 630 ps on the
+       message ports, 1.8 ns on AHB-Lite, from the mean clock arrival at the
+       registers. They are the neighbors' clock-to-output and wire, which a
+       faster clock does not shorten, so they are not scaled with the
+       period. What is left inside the block at clk falls by 142.8 ps: 505
+       ps on the cluster ports and 335 ps on the message ports before the
+       derate.
+   * - Kit
+     - The updated kit of section 11 from the first step: the banned list is
+       dont_use in synthesis and in every layout step, including the
+       scripted ECO stage, and placement RC and extraction take the M1 to
+       M7 capacitance times 1.12.
+   * - Outline
+     - Core 265.248 by 190.080 um, die 269.568 by 194.400 um (52,404.0
+       um2), from the grade's synthesized area at 52% starting
+       utilization, 1.4 to 1, long side north (51.8% at the start). Fixed at
+       the RTL freeze; die_area_um2 at most 52,405 is a goal of its
+       sign-off.
+   * - Macros and pins
+     - ``pri``'s arrangement and ``pri``'s pin edges, order and layers,
+       placed by the same scripts in the grade's outline, so the pins are
+       spread along its longer edges.
+   * - Throughput
+     - One replayed descriptor a cycle a cluster: 4,000 M descriptors/s.
+   * - SRAM power for IR
+     - 4.6 mW for each 256x128 macro and 2.3 mW for the 256x64 macro: the
+       4 and 2 mW of section 8, which hold at 875 MHz, scaled to 1000 MHz,
+       because the macros' power is access power.
+
+14.2 Trial
+----------
+
+The grade was synthesized and placed at 1000 MHz on the updated kit with
+scan flops, clock gates, derates and uncertainty, and its paths were read
+by group (runs/, Grade trial). Synthesis gave 96,652 cells and the 9
+macros (24,362 registers, 14,168.3 um2 of cells) against the plan's
+estimate of about 105,000. Every planned risk group was positive at SS after detailed
+placement, with ideal clocks: the worst path of the design +25.0 ps (the
+replay select into the sequencers' stage-1 registers), the message inputs
++53.0 ps, ``pri``'s worst sign-off path (pcie_rsp_valid into R0) +83.0 ps,
+the coalescing key broadcast +69.5 ps, into the slot tags +60.3 ps, the
+resolve +75.5 ps, the release broadcast +154.3 ps, the replay merge
++275.4 ps and the SRAM read paths +392.5 ps. No group was short, so the
+latency targets keep their spare cycles and no register was added between
+the coalescing compare and the resolve.
+
+14.3 Latency and throughput
+---------------------------
+
+The grade's pipeline is ``pri``'s (sections 2 and 3), so its latencies in
+cycles are ``pri``'s. The table gives them at 1000 MHz, measured by the
+locked bench with ``+period_ns=1.0`` in the grade's whole sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Target
+     - Limit
+     - Cycles
+     - Time at 1000 MHz
+   * - Fault to Page Request
+     - 6 cycles
+     - 5
+     - 5.0 ns
+   * - PRG Response to first replay
+     - 8 cycles
+     - 7
+     - 7.0 ns
+   * - Replay throughput
+     - 4,000 M descriptors/s
+     - one a cycle a cluster
+     - 4,000 M descriptors/s
+
+14.4 Implementation
+-------------------
+
+The grade runs the flow of ``pri`` with ``LEVEL=pri_1000`` (flow/pri_1000.mk)
+into build/pri_1000. The routed and filled layout is finished by a scripted
+ECO stage (flow/pri_1000_eco.mk) that takes the kit-update ECO's scripts:
+extraction with the kit's via resistances, setup and then hold repair at FF
+on those parasitics with larger sizes and new buffers only, legalization of
+the changed cells alone, reroute of the touched nets and of the nets at the
+router's remaining violations, and refill. Hold at FF is repaired with
+BUFx2 and larger buffers, since the updated kit has no hold-buffer cell.
+The figures of the signed-off layout are in the README's targets table and
+in runs/, Grade closure.
