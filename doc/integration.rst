@@ -172,33 +172,44 @@ each chain inverts the data between its input and output. Scan shift runs at
 ================
 
 The views are built by make from a level's final database and are never
-committed. There are two levels. ``pri`` is the frozen database that the
-last whole sign-off judged, and ``pri_eco`` is the ECO after the kit update,
-which is the one to integrate. The table below gives the files that each
+committed. There are three levels. ``pri`` is the frozen database that the
+last whole sign-off judged, ``pri_eco`` is the ECO after the kit update,
+which is the one to integrate at 875 MHz, and ``pri_1000`` is the speed
+grade at 1000 MHz (section 12). The table below gives the files that each
 level's views are read from.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 42 42
+   :widths: 16 28 28 28
 
    * - Item
      - ``pri``
      - ``pri_eco``
+     - ``pri_1000``
    * - Database
      - ``build/pri/5_3_fill.odb`` and ``.def``
      - ``build/pri_eco/eco_final.odb`` and ``.def``
+     - ``build/pri_1000/5_7_eco_fill.odb`` and ``.def``
    * - GDS
      - ``build/pri/6_final.gds``
      - ``build/pri_eco/eco_final.gds``
+     - ``build/pri_1000/6_final.gds``
    * - Netlist
      - ``build/pri/5_3_fill.v``
      - ``build/pri_eco/eco_final.v``
+     - ``build/pri_1000/5_7_eco_fill.v``
    * - Extraction rules
      - The kit's ``rcx_patterns.rules``
+     - ``build/kit/rcx_patterns.rules``
      - ``build/kit/rcx_patterns.rules``
    * - Via resistances
      - The kit's ``setRC.tcl``
      - ``build/kit/setRC.tcl``, whose via values are the kit's
+     - ``build/kit/setRC.tcl``
+   * - Mode files
+     - ``constraints/pri_func.sdc``, ``pri_shift.sdc``
+     - as ``pri``
+     - ``constraints/pri_1000_func.sdc``, ``pri_1000_shift.sdc``
 
 8.1 Rebuilding the views
 ------------------------
@@ -715,7 +726,10 @@ files pin by pin, rectangles included, by default the two levels' files in
 ``build/views``, and is the check that the ECO keeps the frozen level's
 pins. The ECO level's file holds the same 1,577 pin shapes as the frozen
 level's, the 24 supply straps included, and differs from it only in the
-name of the database on its first line.
+name of the database on its first line. ``make pin-order-compare-grade``
+compares ``pri``'s file with ``pri_1000``'s by edge, order, pin and layer,
+leaving out the outline, the rectangles and the supply straps: the grade's
+wider die carries 26 straps. Its 1,553 signal pins agree with ``pri``'s.
 
 8.6 Checks
 ----------
@@ -1013,3 +1027,83 @@ The list below gives what the results rest on and what sign-off left out.
   database's worst, in place of release 1.0's 14 ps, because its hold
   buffers are single BUFx2 with hold repaired only where an endpoint
   missed. At the installed RC its worst FF hold is +5.3 ps.
+* ``pri_1000``'s SRAM power (4.6 and 2.3 mW a macro) is the
+  specification's 875 MHz figure scaled to 1000 MHz, and its SRAM paths
+  rest on the same typical-only views, so its power, IR drop and SRAM path
+  slacks are estimates too. Its DRC deck ran on 108 of its 540 windows.
+* ``pri_1000``'s last violations (one FF hold endpoint at -1.1 ps and one
+  M7 spacing fault on the clk trunk) were fixed by a scripted ECO stage on
+  its routed layout. The stage's repair session reads FF hold about 5.7 ps
+  worse than its extraction session and sign-off on the worst endpoint,
+  for a cause not looked into (runs/, Grade closure).
+* No chip-level timing run with any level's models was made.
+
+12 Speed grade pri_1000
+=======================
+
+``pri_1000`` is the block for a chip whose clk runs at 1000 MHz (the 8.0
+Gb/s HBM3 part). It has ``pri``'s function, ports, registers, reset and
+software rules, scan and constraints apart from the clk period, and it is
+built on the updated kit of section 9 from its first synthesis, so it
+holds no banned instance (``make grade-banned``). This section gives what
+differs for the chip; everything else above holds for it as written. Its
+figures come from its whole sign-off run (runs/, Grade closure) and the
+release run (runs/, Release 2.0), which agree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - ``pri`` and ``pri_eco``
+     - ``pri_1000``
+   * - clk
+     - 875 MHz (1142.8 ps)
+     - 1000 MHz (1000 ps); hclk 250 MHz and shift 100 MHz unchanged
+   * - Port budgets
+     - 460 ps cluster, 630 ps message, 1.8 ns AHB-Lite
+     - the same; the chip keeps its neighbors' clock-to-output and wire
+       within them at 1000 MHz
+   * - Kit
+     - installed (``pri``), updated by ECO (``pri_eco``)
+     - updated, from synthesis on
+   * - Die
+     - 260.496 by 187.920 um
+     - 269.568 by 194.400 um (52,404.0 um2)
+   * - Pins
+     - section 4; pin order file
+     - the same edges, order and layers, spread along the grade's longer
+       edges, so every pin's coordinate differs; take them from the
+       grade's pin order file (``make pin-order-compare-grade`` checks the
+       order against ``pri``'s)
+   * - clk insertion, skew
+     - 274.4 / 290.3 ps, 44.3 / 43.7 ps
+     - 297.6 ps, 40.0 ps (``make grade-clock-report``)
+   * - Power (sign-off workload)
+     - 72.2 / 74.1 mW
+     - 83.7 mW, of which the SRAMs 64.6 mW
+   * - SRAM power for IR
+     - 4 and 2 mW a macro
+     - 4.6 and 2.3 mW a macro (scaled to 1000 MHz)
+   * - IR drop at SS
+     - 1.38% / 1.39% VDD, 1.39% / 1.41% VSS
+     - 1.47% VDD, 1.54% VSS (estimate)
+   * - Hold margin at FF
+     - +4.0 / +7.5 ps
+     - +12.8 ps
+
+The grade's hand-off views are built and checked as those of the other
+levels (section 8), from its final database, the scripted ECO stage's::
+
+    make views VIEWS_LEVEL=pri_1000
+    make views-check VIEWS_LEVEL=pri_1000
+
+They read ``build/pri_1000/5_7_eco_fill.odb`` and ``.def``,
+``build/pri_1000/6_final.gds`` and ``build/pri_1000/5_7_eco_fill.v``,
+extract with ``build/kit/rcx_patterns.rules`` and the via resistances of
+``build/kit/setRC.tcl``, and take the grade's mode files
+(``constraints/pri_1000_func.sdc`` and ``pri_1000_shift.sdc``). The timing
+models are written as in section 8.3: every arc at or past sign-off's
+figure for its port at 1000 MHz, in the functional mode only. A chip that
+takes ``pri_1000`` takes its views and its die and pin coordinates, not
+``pri``'s; the three levels' LEF macros are all named ``pri``.

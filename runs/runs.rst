@@ -1,6 +1,6 @@
 ..
    ---------------------------------------------------------------------------
-   runs.rst   Table of layout and sign-off runs of pri
+   runs.rst   Table of layout and sign-off runs of the three levels
    ---------------------------------------------------------------------------
 
 ====
@@ -176,6 +176,26 @@ record of each run that decided something is named in the last column.
      - 0
      - 15790 / 19618
      - Release 1.2 from a clean checkout
+   * - 16
+     - working tree of f375062
+     - pri_1000: synthesis to fill, GDS, parasitics; first whole sign-off (run G1)
+     - +25.0 (placed) / +42.2 (sign-off)
+     - 0
+     - -1.1 (FF, sign-off)
+     - 0
+     - 1 (M7, trunk)
+     - 17704
+     - Grade trial, Grade closure
+   * - 17
+     - 1aa39bc to ef7e6fa
+     - pri_1000: scripted ECO stage on row 16's layout, whole recorded sign-off (run G2)
+     - +43.4
+     - 0
+     - +12.8 (FF)
+     - 0
+     - 0
+     - 17848
+     - Grade closure
 
 Rows 1 to 3 give the flow's own timing read; row 4 gives sign-off's figures
 of the same layout as row 3. Rows 5 to 8 are runs of the kit-update ECO on
@@ -199,6 +219,12 @@ views of release 1.2's timing models on row 13's databases, so its timing
 columns are row 13's. Row 15 gives both levels as pri / pri_eco, from
 sign-off, and repeats every figure of row 13.
 
+Rows 16 and 17 are the speed grade ``pri_1000`` at 1000 MHz on the updated
+kit. Row 16's WNS gives the flow's placed read with ideal clocks and then
+sign-off's of the routed layout; its hold, DRC (the router's and sign-off's
+routing check) and cell area (sign-off's cell_area_um2) are sign-off's.
+Row 17 is sign-off's throughout.
+
 runs/signoff.csv is generated: the whole sign-off run of ``make signoff``
 writes it (``signoff run signoff/pri.toml --record``), and the sign-off
 record check compares later runs with it. Its pri rows were written by run 4 and written again, unchanged, by run 9,
@@ -206,4 +232,4 @@ which added the pri_eco rows. Run 10, with the release bars, compared its
 figures of both levels with these rows and wrote none. Run 12's recorded
 sign-off wrote the pri_eco rows again for release 1.1, and runs 13 and 15,
 with the release bars, compared both levels with the file and wrote
-nothing.
+nothing. Run 17's recorded sign-off wrote the pri_1000 rows.
