@@ -1047,8 +1047,9 @@ software rules, scan and constraints apart from the clk period, and it is
 built on the updated kit of section 9 from its first synthesis, so it
 holds no banned instance (``make grade-banned``). This section gives what
 differs for the chip; everything else above holds for it as written. Its
-figures come from its whole sign-off run (runs/, Grade closure) and the
-release run (runs/, Release 2.0), which agree.
+figures come from its whole recorded sign-off run G2 (runs/, Grade
+closure). Release 2.0's own release run has not finished (README, section
+2).
 
 .. list-table::
    :header-rows: 1
