@@ -82,3 +82,8 @@ max = 6
 [[goal]]
 figure = "bench_response_to_replay_cycles"
 max = 8
+
+# Outline fixed at the grade's RTL freeze: die 269.568 x 194.400 um, core 265.248 x 190.080 um
+[[goal]]
+figure = "die_area_um2"
+max = 52405

@@ -47,13 +47,3 @@ sdc  = ["constraints/pri_1000_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/pri_1000_shift.sdc"]
-
-# ---------------------------------------------------------------------------
-# Outline
-# ---------------------------------------------------------------------------
-# Fixed at the grade's RTL freeze from its trial (52% starting utilization,
-# 1.4 to 1): die 269.568 x 194.400 um, core 265.248 x 190.080 um. It joins
-# the locked limits later.
-[[goal]]
-figure = "die_area_um2"
-max    = 52405
