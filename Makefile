@@ -14,7 +14,7 @@ SIGNOFF_CONFIG  = signoff/pri.toml
 SIGNOFF_JOBS   ?= 8
 SIGNOFF_FLAGS  ?= --record
 
-.PHONY: help test bench mutants early signoff release scan-shift scan-shift-bad xcheck xcheck-bad \
+.PHONY: help test bench mutants early layouts signoff release scan-shift scan-shift-bad xcheck xcheck-bad \
         xcheck-netlist
 
 help:
@@ -58,40 +58,81 @@ OWN_CHECKS_ECO = eco-banned eco-changes eco-macros eco-clock-report eco-slvt-sha
 OWN_CHECKS_GRADE = grade-clock-report grade-slvt-share grade-banned grade-floorplan grade-scan-shift \
                  grade-xcheck-netlist
 
-signoff: gds spef eco-gds eco-final grade-final
+# The layouts: pri and its ECO level in one make, the grade in another,
+# side by side once the derived kit is in place. Every flow step keeps its
+# pinned thread count (tools/tools.mk), so each layout repeats exactly
+# whether the two run together or alone. Each make writes its own log,
+# printed when both have ended.
+LEVEL_LOGS = build/logs
+layouts: $(KIT_FILES)
+	@mkdir -p $(LEVEL_LOGS); status=0; \
+	$(MAKE) --no-print-directory gds spef eco-gds eco-final > $(LEVEL_LOGS)/layouts_pri.log 2>&1 & pri=$$!; \
+	$(MAKE) --no-print-directory grade-final > $(LEVEL_LOGS)/layouts_pri_1000.log 2>&1 & grade=$$!; \
+	wait $$pri || { echo "make layouts: pri and pri_eco failed"; status=1; }; \
+	wait $$grade || { echo "make layouts: pri_1000 failed"; status=1; }; \
+	cat $(LEVEL_LOGS)/layouts_pri.log $(LEVEL_LOGS)/layouts_pri_1000.log; \
+	echo "make layouts: exit $$status"; exit $$status
+
+# With SIGNOFF_SIDE_BY_SIDE=1 (make release sets it) the three whole
+# sign-offs run at once, each with its own --out and SIGNOFF_LEVEL_JOBS
+# jobs (three times that fits nproc), and each log is printed when all
+# three have ended. A recording run (make signoff) stays one level after
+# the other, since each appends to runs/signoff.csv.
+SIGNOFF_SIDE_BY_SIDE ?= 0
+SIGNOFF_LEVEL_JOBS   ?= 5
+SIGNOFF_LEVELS        = pri:$(SIGNOFF_CONFIG) pri_eco:signoff/pri_eco.toml pri_1000:signoff/pri_1000.toml
+
+signoff: layouts
 	@status=0; \
 	run() { key=$$1; shift; "$$@" && return 0; \
 	  if grep -q "^$$key " signoff/pending; then echo "make signoff: $$key fails, listed in signoff/pending"; \
 	  else status=1; fi; }; \
+	echo "make signoff: own checks from $$(date -u +%H:%M:%S)"; \
 	for check in $(OWN_CHECKS_PRI); do run $$(echo $$check | tr - _) $(MAKE) $$check; done; \
 	run scan_shift $(MAKE) scan-shift xcheck-netlist SIM_NETLIST=$(BUILD_DIR)/5_3_fill.v; \
 	for check in $(OWN_CHECKS_ECO); do run $$(echo $$check | tr - _) $(MAKE) $$check; done; \
 	for check in $(OWN_CHECKS_GRADE); do run pri_1000_$$(echo $${check#grade-} | tr - _) $(MAKE) $$check; done; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/pri || status=1; \
-	signoff run signoff/pri_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/pri_eco || status=1; \
-	signoff run signoff/pri_1000.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/pri_1000 || status=1; \
-	echo "make signoff: exit $$status"; exit $$status
+	echo "make signoff: whole sign-offs from $$(date -u +%H:%M:%S)"; \
+	if [ "$(SIGNOFF_SIDE_BY_SIDE)" = 1 ]; then \
+	  mkdir -p $(LEVEL_LOGS); pids=""; \
+	  for item in $(SIGNOFF_LEVELS); do level=$${item%%:*}; config=$${item#*:}; \
+	    signoff run $$config -j $(SIGNOFF_LEVEL_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$$level \
+	      > $(LEVEL_LOGS)/signoff_$$level.log 2>&1 & pids="$$pids $$!"; done; \
+	  for pid in $$pids; do wait $$pid || status=1; done; \
+	  for item in $(SIGNOFF_LEVELS); do cat $(LEVEL_LOGS)/signoff_$${item%%:*}.log; done; \
+	else \
+	  for item in $(SIGNOFF_LEVELS); do level=$${item%%:*}; config=$${item#*:}; \
+	    signoff run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$$level || status=1; done; \
+	fi; \
+	echo "make signoff: exit $$status at $$(date -u +%H:%M:%S)"; exit $$status
 
 # Release: the same run with the release bars, under which an open item of
 # sign-off fails and the figures are compared with runs/signoff.csv, which
-# a release run may not write. Then the hand-off views of the three levels,
-# their checks against this sign-off, the pin order of pri and pri_eco
-# compared in full and that of pri and pri_1000 by edge, order and layer. A
-# failing views check is treated as an own check: listed under its key in
+# a release run may not write; the three sign-offs run side by side. Then
+# the hand-off views of the three levels, side by side, and their checks
+# against this sign-off, the pin order of pri and pri_eco compared in full
+# and that of pri and pri_1000 by edge, order and layer. A failing views
+# check is treated as an own check: listed under its key in
 # signoff/pending, it is reported and does not fail the target.
 release:
 	@status=0; \
 	run() { key=$$1; shift; "$$@" && return 0; \
 	  if grep -q "^$$key " signoff/pending; then echo "make release: $$key fails, listed in signoff/pending"; \
 	  else status=1; fi; }; \
-	$(MAKE) signoff SIGNOFF_FLAGS=--release || status=1; \
+	echo "make release: start at $$(date -u +%H:%M:%S)"; \
+	$(MAKE) signoff SIGNOFF_FLAGS=--release SIGNOFF_SIDE_BY_SIDE=1 || status=1; \
+	echo "make release: views from $$(date -u +%H:%M:%S)"; \
+	mkdir -p $(LEVEL_LOGS); pids=""; \
 	for level in pri pri_eco pri_1000; do \
-	  $(MAKE) -j4 views VIEWS_LEVEL=$$level || status=1; \
+	  $(MAKE) -j4 views VIEWS_LEVEL=$$level > $(LEVEL_LOGS)/views_$$level.log 2>&1 & pids="$$pids $$!"; done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for level in pri pri_eco pri_1000; do cat $(LEVEL_LOGS)/views_$$level.log; done; \
+	for level in pri pri_eco pri_1000; do \
 	  run views_check_$$level $(MAKE) -j4 views-check VIEWS_LEVEL=$$level; \
 	done; \
 	$(MAKE) pin-order-compare || status=1; \
 	$(MAKE) pin-order-compare-grade || status=1; \
-	echo "make release: exit $$status"; exit $$status
+	echo "make release: exit $$status at $$(date -u +%H:%M:%S)"; exit $$status
 
 # ---------------------------------------------------------------------------
 # Speed grade pri_1000
