@@ -73,14 +73,9 @@ layouts: $(KIT_FILES)
 	cat $(LEVEL_LOGS)/layouts_pri.log $(LEVEL_LOGS)/layouts_pri_1000.log; \
 	echo "make layouts: exit $$status"; exit $$status
 
-# With SIGNOFF_SIDE_BY_SIDE=1 (make release sets it) the three whole
-# sign-offs run at once, each with its own --out and SIGNOFF_LEVEL_JOBS
-# jobs (three times that fits nproc), and each log is printed when all
-# three have ended. A recording run (make signoff) stays one level after
-# the other, since each appends to runs/signoff.csv.
-SIGNOFF_SIDE_BY_SIDE ?= 0
-SIGNOFF_LEVEL_JOBS   ?= 5
-SIGNOFF_LEVELS        = pri:$(SIGNOFF_CONFIG) pri_eco:signoff/pri_eco.toml pri_1000:signoff/pri_1000.toml
+# The whole sign-offs run one after the other: three at once ran out of
+# the machine's 47 GB (runs/, Release 2.0).
+SIGNOFF_LEVELS = pri:$(SIGNOFF_CONFIG) pri_eco:signoff/pri_eco.toml pri_1000:signoff/pri_1000.toml
 
 signoff: layouts
 	@status=0; \
@@ -93,34 +88,25 @@ signoff: layouts
 	for check in $(OWN_CHECKS_ECO); do run $$(echo $$check | tr - _) $(MAKE) $$check; done; \
 	for check in $(OWN_CHECKS_GRADE); do run pri_1000_$$(echo $${check#grade-} | tr - _) $(MAKE) $$check; done; \
 	echo "make signoff: whole sign-offs from $$(date -u +%H:%M:%S)"; \
-	if [ "$(SIGNOFF_SIDE_BY_SIDE)" = 1 ]; then \
-	  mkdir -p $(LEVEL_LOGS); pids=""; \
-	  for item in $(SIGNOFF_LEVELS); do level=$${item%%:*}; config=$${item#*:}; \
-	    signoff run $$config -j $(SIGNOFF_LEVEL_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$$level \
-	      > $(LEVEL_LOGS)/signoff_$$level.log 2>&1 & pids="$$pids $$!"; done; \
-	  for pid in $$pids; do wait $$pid || status=1; done; \
-	  for item in $(SIGNOFF_LEVELS); do cat $(LEVEL_LOGS)/signoff_$${item%%:*}.log; done; \
-	else \
-	  for item in $(SIGNOFF_LEVELS); do level=$${item%%:*}; config=$${item#*:}; \
-	    signoff run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$$level || status=1; done; \
-	fi; \
+	for item in $(SIGNOFF_LEVELS); do level=$${item%%:*}; config=$${item#*:}; \
+	  signoff run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$$level || status=1; \
+	  echo "make signoff: $$level ended at $$(date -u +%H:%M:%S)"; done; \
 	echo "make signoff: exit $$status at $$(date -u +%H:%M:%S)"; exit $$status
 
 # Release: the same run with the release bars, under which an open item of
 # sign-off fails and the figures are compared with runs/signoff.csv, which
-# a release run may not write; the three sign-offs run side by side. Then
-# the hand-off views of the three levels, side by side, and their checks
-# against this sign-off, the pin order of pri and pri_eco compared in full
-# and that of pri and pri_1000 by edge, order and layer. A failing views
-# check is treated as an own check: listed under its key in
-# signoff/pending, it is reported and does not fail the target.
+# a release run may not write. Then the hand-off views of the three levels,
+# side by side, their checks against this sign-off, the pin order of pri and
+# pri_eco compared in full and that of pri and pri_1000 by edge, order and
+# layer. A failing views check is treated as an own check: listed under its
+# key in signoff/pending, it is reported and does not fail the target.
 release:
 	@status=0; \
 	run() { key=$$1; shift; "$$@" && return 0; \
 	  if grep -q "^$$key " signoff/pending; then echo "make release: $$key fails, listed in signoff/pending"; \
 	  else status=1; fi; }; \
 	echo "make release: start at $$(date -u +%H:%M:%S)"; \
-	$(MAKE) signoff SIGNOFF_FLAGS=--release SIGNOFF_SIDE_BY_SIDE=1 || status=1; \
+	$(MAKE) signoff SIGNOFF_FLAGS=--release || status=1; \
 	echo "make release: views from $$(date -u +%H:%M:%S)"; \
 	mkdir -p $(LEVEL_LOGS); pids=""; \
 	for level in pri pri_eco pri_1000; do \
