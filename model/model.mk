@@ -76,7 +76,7 @@ pending_rule_DEADLOCK := stuttering
 pending_rule_EXPECT   := deadlock
 pending_rule_THREADS  := 1
 
-.PHONY: model model-counterexamples
+.PHONY: model model-counterexamples model-install
 .PRECIOUS: $(MODEL_BUILD)/%.m $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%.verifier
 
 model: $(MODEL_PASS:%=$(MODEL_BUILD)/%.pass)
@@ -86,6 +86,13 @@ model-counterexamples: $(MODEL_FAIL:%=$(MODEL_BUILD)/%.fail)
 # ---------------------------------------------------------------------------
 # Verifier build
 # ---------------------------------------------------------------------------
+
+# The checker is the distribution's package rumur, installed with apt-get
+# when it is missing, which needs root
+model-install:
+	@command -v $(RUMUR) > /dev/null || { apt-get update && apt-get install -y rumur; }
+	@command -v $(MODEL_CC) > /dev/null || { apt-get update && apt-get install -y gcc; }
+	@dpkg-query -W rumur 2> /dev/null || command -v $(RUMUR)
 
 model_name  = $(word 1,$(subst =, ,$(1)))
 model_value = $(word 2,$(subst =, ,$(1)))
@@ -99,7 +106,7 @@ $(MODEL_BUILD)/$(1).m: $(MODEL_DIR)/$($(1)_SOURCE).m $(MODEL_DIR)/model.mk
 endef
 $(foreach run,$(MODEL_PASS) $(MODEL_FAIL),$(eval $(call model_copy,$(run))))
 
-$(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
+$(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m | model-install
 	$(RUMUR) --quiet --threads $(or $($*_THREADS),$(MODEL_THREADS)) --deadlock-detection $($*_DEADLOCK) \
 	  $(if $(filter-out 0,$($*_BOUND)),--bound $($*_BOUND)) --output $@ $<
 
