@@ -604,7 +604,7 @@ each.
        to 8 sites and 8 rows, gives a core of 265.248 by 190.080 um (die
        269.568 by 194.400 um, 52,404.0 um2) that starts at 51.8%. It was
        fixed at the grade's RTL freeze (f375062), and die_area_um2 at most
-       52,405 is a goal of its sign-off configuration. Pins keep ``pri``'s
+       52,405 is a goal of its locked sign-off limits. Pins keep ``pri``'s
        edges, order and layers.
      - Grade trial; the grade's floorplan check (make grade-floorplan,
        with its fixed-outline item and the bad inputs

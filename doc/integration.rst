@@ -750,10 +750,12 @@ The items that compare with sign-off need the level's whole sign-off. Where
 it is missing, each of them fails as not run and the others are still
 judged.
 
-The table below gives the verdicts of the views checks in ``make release``
-from a clean checkout of commit f6ebe8d, each level's views built from that
-run's database and compared with that run's whole sign-off of it. Both
-layouts and both sign-offs equal release 1.1's.
+The table below gives the verdicts of the views checks in release 2.0's
+``make release`` from a clean checkout of commit 8087f01, each level's
+views built from that run's database and compared with that run's whole
+sign-off of it (runs/, Release 2.0 from a clean checkout). The layouts and
+sign-off figures of ``pri`` and ``pri_eco`` equal release 1.2's (``make
+release`` at f6ebe8d), and those of ``pri_1000`` equal run G2's.
 
 .. list-table::
    :header-rows: 1
@@ -772,18 +774,27 @@ layouts and both sign-offs equal release 1.1's.
      - 0
      - ``hrst_n`` at every corner, ``pcie_req_ready`` and ``flt3_valid``
        setup at SS
+   * - ``pri_1000``
+     - 66
+     - 0
+     - ``hrst_n`` hold, ``ahb_haddr[11]`` setup and ``ahb_hsize[1]`` hold at
+       every corner, ``flt0_valid`` and ``flt1_valid`` setup at SS
 
 The functional session's clock arrivals equal the clock drivers of
-sign-off's path reports within their 0.1 ps step at every corner on both
-levels, and every other port slack of the session equals sign-off's within
-0.01 ps. Every model arc lies at or past its figure, the smallest
+sign-off's path reports within their 0.1 ps step at every corner on the
+three levels, and every other port slack of the session equals sign-off's
+within 0.01 ps. Every model arc lies at or past its figure, the smallest
 difference being 0.0006 ps below it, within the 1 fs step of sign-off's
 table. The stand-alone SDC and SPEF give sign-off's worst slacks and SI-pin
-slacks within 0.1 ps, and the pin order files of the two levels are equal
-(``make pin-order-compare``).
+slacks within 0.1 ps. The pin order files of ``pri`` and ``pri_eco`` are
+equal (``make pin-order-compare``), and ``pri_1000``'s holds the same
+signal pins on the same edges, in the same order and on the same layers
+(``make pin-order-compare-grade``).
 
 Each check is seen to fail on a bad input from ``tests/cases``, as the table
-below shows.
+below shows. In release 2.0 every bad input was run on the views of the
+three levels and each check failed as required (runs/, Release 2.0 from a
+clean checkout, section 3).
 
 .. list-table::
    :header-rows: 1
@@ -1035,7 +1046,9 @@ The list below gives what the results rest on and what sign-off left out.
   M7 spacing fault on the clk trunk) were fixed by a scripted ECO stage on
   its routed layout. The stage's repair session reads FF hold about 5.7 ps
   worse than its extraction session and sign-off on the worst endpoint,
-  for a cause not looked into (runs/, Grade closure).
+  because it picks the input budgets' reference register before reading
+  the parasitics, which errs on the safe side (runs/, Release 2.0,
+  section 5).
 * No chip-level timing run with any level's models was made.
 
 12 Speed grade pri_1000
@@ -1048,8 +1061,8 @@ built on the updated kit of section 9 from its first synthesis, so it
 holds no banned instance (``make grade-banned``). This section gives what
 differs for the chip; everything else above holds for it as written. Its
 figures come from its whole recorded sign-off run G2 (runs/, Grade
-closure). Release 2.0's own release run has not finished (README, section
-2).
+closure), and release 2.0's ``make release`` at 8087f01 gave the same
+(runs/, Release 2.0 from a clean checkout).
 
 .. list-table::
    :header-rows: 1

@@ -1545,7 +1545,7 @@ and ``pri_eco`` stay as released.
        um2), from the grade's synthesized area at 52% starting
        utilization, 1.4 to 1, long side north (51.8% at the start). Fixed at
        the RTL freeze; die_area_um2 at most 52,405 is a goal of its
-       sign-off.
+       locked sign-off limits.
    * - Macros and pins
      - ``pri``'s arrangement and ``pri``'s pin edges, order and layers,
        placed by the same scripts in the grade's outline, so the pins are

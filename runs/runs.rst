@@ -196,6 +196,16 @@ record of each run that decided something is named in the last column.
      - 0
      - 17848
      - Grade closure
+   * - 18
+     - 8087f01
+     - make release from a clean checkout, three levels: rebuild, own checks, whole sign-off of each with the release bars, views and their checks
+     - +107.0 / +7.9 / +43.4
+     - 0
+     - +4.0 / +7.5 / +12.8 (FF)
+     - 0 / 12, 4, 1 edges / 0
+     - 0
+     - 15790 / 19618 / 17848
+     - Release 2.0 from a clean checkout
 
 Rows 1 to 3 give the flow's own timing read; row 4 gives sign-off's figures
 of the same layout as row 3. Rows 5 to 8 are runs of the kit-update ECO on
@@ -223,7 +233,9 @@ Rows 16 and 17 are the speed grade ``pri_1000`` at 1000 MHz on the updated
 kit. Row 16's WNS gives the flow's placed read with ideal clocks and then
 sign-off's of the routed layout; its hold, DRC (the router's and sign-off's
 routing check) and cell area (sign-off's cell_area_um2) are sign-off's.
-Row 17 is sign-off's throughout.
+Row 17 is sign-off's throughout. Row 18 gives the three levels as pri /
+pri_eco / pri_1000, from sign-off, and repeats every figure of rows 15
+and 17.
 
 runs/signoff.csv is generated: the whole sign-off run of ``make signoff``
 writes it (``signoff run signoff/pri.toml --record``), and the sign-off
@@ -232,4 +244,6 @@ which added the pri_eco rows. Run 10, with the release bars, compared its
 figures of both levels with these rows and wrote none. Run 12's recorded
 sign-off wrote the pri_eco rows again for release 1.1, and runs 13 and 15,
 with the release bars, compared both levels with the file and wrote
-nothing. Run 17's recorded sign-off wrote the pri_1000 rows.
+nothing. Run 17's recorded sign-off wrote the pri_1000 rows, and run 18,
+with the release bars, compared the three levels with the file and wrote
+nothing.
