@@ -112,6 +112,7 @@ module pri_csr
   logic                 mirror_enable;
   logic                 mirror_clk;
   logic [MIRROR_W-1:0]  mirror_status;
+  logic [MIRROR_W-1:0]  mirror_read;
 
   logic                 config_ack_sync;
   logic                 config_nack_sync;
@@ -466,6 +467,11 @@ module pri_csr
     end
   end
 
+  // The mirrored fields read 0 in every cycle in which STATUS[1] reads 1.
+  // The clear takes effect only at the next hclk edge, so the read data
+  // takes the mirror through the same synchronizer output as STATUS[1].
+  assign mirror_read = core_in_reset_sync ? '0 : mirror_status;
+
   // ---------------------------------------------------------------------------
   // AHB-Lite read data
   // ---------------------------------------------------------------------------
@@ -482,15 +488,15 @@ module pri_csr
         read_word[0] = ctrl_next;
       end
       ADDR_STATUS: begin
-        read_word[0] = mirror_status[MIRROR_ENABLED_BIT];
+        read_word[0] = mirror_read[MIRROR_ENABLED_BIT];
         read_word[1] = core_in_reset_sync;
         read_word[2] = config_queued_next | config_req_next;
         read_word[3] = write_cancelled_next;
-        read_word[4] = mirror_status[MIRROR_SEEN_BIT];
+        read_word[4] = mirror_read[MIRROR_SEEN_BIT];
         read_word[5] = read_queued_next | (read_req_next & ~read_dropped_next);
       end
       ADDR_COUNTS: begin
-        read_word[MIRROR_COUNTS_W-1:0] = mirror_status[MIRROR_COUNTS_W-1:0];
+        read_word[MIRROR_COUNTS_W-1:0] = mirror_read[MIRROR_COUNTS_W-1:0];
       end
       ADDR_PRG_INDEX: begin
         read_word[TAG_W-1:0] = prg_index_next;
