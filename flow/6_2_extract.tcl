@@ -11,7 +11,9 @@ read_def $results_dir/[level_setting FINAL_STAGE 5_3_fill].def
 # ---------------------------------------------------------------------------
 # The level has one set of extraction rules (the kit's, or the updated
 # kit's for pri_1000), so both corners' files hold the same values. Each
-# corner reads its own, as a sign-off session does.
+# corner reads its own, as a sign-off session does. The vias get the
+# level's resistances, as in the hand-off extraction.
+set_via_resistances $level_set_rc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $level_rcx
 foreach corner {slow fast} {

@@ -93,6 +93,27 @@ proc set_tree_wire_values {} {
   set_wire_rc -clock -layer M5
 }
 
+# The technology LEF gives the cut layers no resistance, so an extraction
+# would leave every via at zero ohms. A level's RC script gives each via's
+# resistance in kohm, and that value goes on its cut layer here, ahead of
+# every extraction of the flow.
+proc set_via_resistances {rc_file} {
+  set tech [ord::get_db_tech]
+  set rc_script [open $rc_file]
+  set vias 0
+  foreach line [split [read $rc_script] "\n"] {
+    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via kohm]} {
+      [$tech findLayer $via] setResistance [expr {$kohm * 1000.0}]
+      puts [format "via %-3s %6.2f ohm" $via [expr {$kohm * 1000.0}]]
+      incr vias
+    }
+  }
+  close $rc_script
+  if {$vias == 0} {
+    error "no via resistance in $rc_file"
+  }
+}
+
 # ---------------------------------------------------------------------------
 # Stage files
 # ---------------------------------------------------------------------------
