@@ -45,11 +45,11 @@ against the clusters and the PCIe controller, because the port budgets are
 counted from the mean clock arrival at the block's registers.
 
 rst_n resets the clk domain and can be asserted and released at any time. It
-is synchronized inside the block. It must stay low for at least 4 cycles of a
-running clk. The clk ports are neither ready nor valid after the third clk
-edge that follows the fall of rst_n, and the first transfer after the reset
-can complete at the fifth edge after rst_n rises. The register file's
-handshakes stay correct however short the clk reset is. hrst_n resets the
+is synchronized inside the block. It must stay low for at least 6 cycles of a
+running clk, so that the clk logic is in reset for at least 5 cycles, which
+an hclk edge always samples. The clk ports are neither ready nor valid after
+the third clk edge that follows the fall of rst_n, and the first transfer
+after the reset can complete at the fifth edge after rst_n rises. hrst_n resets the
 hclk domain and must be released on an hclk edge, as AHB-Lite requires. The
 register file takes a transfer in the first cycle after hrst_n rises, and a
 CTRL or PRG_INDEX write is queued until its handshake with clk can start a
@@ -142,10 +142,12 @@ A reset of clk alone drops every open group and restarts the PRG indices,
 while the host may still hold Page Requests sent before the reset. The core
 therefore stays disabled after a clk reset. Software sets CTRL.enable again
 only once every response to a Page Request sent before the reset has
-arrived. Each of these responses matches no group and counts as unexpected,
+arrived. Each of these responses that the host transfers after
+pcie_rsp_ready has returned to 1 matches no group and counts as unexpected,
 so software waits until COUNTS[15:0], which the reset cleared, has risen by
-the number of old requests that the host answered, and until the host reports
-that it has discarded the others.
+the number of those responses, and until the host reports that it has
+discarded the others. A response transferred at the first three edges after
+the fall of rst_n completes its handshake but is dropped uncounted.
 
 6 Engine port rules
 ===================

@@ -290,7 +290,7 @@ carries the run's outcome and page.
      - Access type as received
 
 A parked descriptor that arrives while its stream holds nothing in the block
-starts a run of its own, which is released at once. Its code is the stream's
+(section 4.3) starts a run of its own, which is released at once. Its code is the stream's
 last outcome (the code of the stream's last replayed run, 0 after a clk
 reset), and its page is its own page field.
 
@@ -449,12 +449,15 @@ otherwise it answers that group (section 7).
 ----------------
 
 The descriptors of one stream are replayed in the order in which they were
-accepted, provided the engines keep the rules of section 5. A stream holds at
-most two runs. A descriptor starts a new run unless it is parked behind
-descriptors still held for its stream, or its group is not yet answered and
-the stream's last run belongs to the same group and is not yet released. A
-fault that would start a third run in its stream waits until the stream's
-first run has been replayed, and the fault port of its cluster waits with it.
+accepted, provided the engines keep the rules of section 5. A descriptor is
+held by its stream until it has been read from its replay SRAM, and up to
+four descriptors of a cluster can wait for the replay port after that. A
+stream holds at most two runs. A descriptor starts a new run unless it is
+parked behind descriptors still held for its stream, or its group is not yet
+answered and the stream's last run belongs to the same group and is not yet
+released. A fault that would start a third run in its stream waits until the
+stream's first run has been read from its SRAM, and the fault port of its
+cluster waits with it.
 The replay of a stream starts when the run at its head has been released. The
 order of replays between streams, between engines, and between the two
 engine pairs of a cluster is free.
@@ -532,7 +535,7 @@ ignored.
      - CLEAR
      - WO
      -
-     - [0] write 1 to clear STATUS[3]
+     - [0] write 1 to clear STATUS[3]. Reads 0.
    * - 0x020
      - PRG_INDEX
      - RW
@@ -629,7 +632,7 @@ The engine mask bit of engine e of cluster c is 4c + e.
      - Page number
 
 An entry is written when its group is allocated and again after its
-response. The allocation write has state open, and its engine mask and page
+response. The allocation write has state open, code 0, and its engine mask and page
 count cover the faults that open the group (section 4.1). An indirect read
 of an open group returns these. The response write has state success or
 failed, the code, and the engine mask and page count of every fault that
@@ -641,9 +644,10 @@ data.
 6.3 Register access
 -------------------
 
-A read in the transfer that follows a write to the same register returns the
-written value. Every read returns the register file's state after all
-earlier writes.
+A read returns the register file's state at the hclk edge that ends its
+address phase, after all earlier writes, so a read in the transfer that
+follows a write to the same register returns the written value. The hclk
+bounds of sections 6.2 and 8.1 count to that edge.
 
 A write to CTRL starts a handshake to the clk side and sets STATUS[2]. CTRL
 reads back the last value written in hclk, which can differ from the core's
@@ -661,8 +665,8 @@ can delay it. A write to PRG_INDEX while STATUS[5] is 1 is queued. The read
 in progress is dropped without changing PRG_STAT, PRG_DATA0 or PRG_DATA1, and
 the new read starts once its handshake has finished. A read requested while
 STATUS[1] is 1, or refused by the clk side because the core entered reset,
-completes with PRG_STAT[1] set, and PRG_DATA0 and PRG_DATA1 keep their
-earlier value.
+completes with PRG_STAT[0] and PRG_STAT[1] set, and PRG_DATA0 and PRG_DATA1
+keep their earlier value.
 
 7 Requests that meet
 ====================
@@ -726,8 +730,10 @@ address or resource, or states that the order is free. A key is the pair
        Descriptors of the earlier group still stored keep their code and
        page and are never released or joined by the new group. Indices are
        given in turn (round robin), starting after the last index
-       allocated, and every index that is still held is skipped. An index
-       is given again only after at least 87 other allocations. Bit 8 is
+       allocated, and every index that is still held is skipped. The next
+       index is looked for right after each allocation, so an index freed
+       after the search has passed it waits for the next lap. An index is
+       given again only after at least 87 other allocations. Bit 8 is
        always 0.
    * - Two responses for one group
      - The first answers the group. The second is unexpected when it follows
@@ -742,7 +748,8 @@ address or resource, or states that the order is free. A key is the pair
        software rule of section 8.1 prevent this case.
    * - Fault that would start a third run in its stream
      - Waits, and holds the fault port of its cluster, until the stream's
-       head run has been replayed. Nothing is lost and the order is kept.
+       head run has been read from its SRAM. Nothing is lost and the order
+       is kept.
    * - No free coalescing entry, no free PRG index, or the request FIFO full
      - A fault that needs a new group waits and holds its port. Other ports
        go on with faults that join or are parked. The wait ends once enough
@@ -766,7 +773,7 @@ address or resource, or states that the order is free. A key is the pair
        read.
    * - CTRL write or PRG_INDEX write while STATUS[1] is 1
      - The CTRL write is cancelled and sets STATUS[3]. The indirect read
-       completes with PRG_STAT[1] set.
+       completes with PRG_STAT[0] and PRG_STAT[1] set.
    * - CTRL write or PRG_INDEX write in the first cycles after hrst_n rises
      - Taken and queued, with STATUS[2] or STATUS[5] at 1. Its handshake
        starts once the hclk side has settled (section 8.2).
@@ -775,8 +782,9 @@ address or resource, or states that the order is free. A key is the pair
 ========
 
 No port accepts a transfer while the logic behind it is in reset. rst_n and
-hrst_n can be asserted independently. rst_n must stay low for at least 4
-cycles of a running clk.
+hrst_n can be asserted independently. rst_n must stay low for at least 6
+cycles of a running clk. The clk logic is then in reset for at least 5
+cycles, which an hclk edge always samples.
 
 8.1 Reset of clk alone
 ----------------------
@@ -845,9 +853,8 @@ acknowledged or cancelled. It is cancelled when it has not been sent by the
 time STATUS[1] rises, when it is written while STATUS[1] is 1, or when the
 clk side refuses it, and the cancellation sets STATUS[3]. After the reset the
 core is enabled only by a write that the clk side has acknowledged after the
-reset, even when the reset was too short for STATUS[1] to show it. An
-indirect read refused by the clk side, or requested while STATUS[1] is 1,
-completes with PRG_STAT[1] set.
+reset. An indirect read refused by the clk side, or requested while
+STATUS[1] is 1, completes with PRG_STAT[0] and PRG_STAT[1] set.
 
 A response offered at the rise of rst_n completes at edge 5 and is
 unexpected, as is every response until new groups exist. The fault ports stay
@@ -855,12 +862,15 @@ not ready until software sets CTRL.enable. rpl{c}_valid and pcie_req_valid
 stay 0 until new faults arrive.
 
 Software sets CTRL.enable only once every response to a Page Request sent
-before the reset has arrived. The allocator restarts after the reset, and a
-response still on its way could otherwise answer a new group with the same
-index and PASID. Each old response counts as unexpected, so software waits
-until COUNTS[15:0], which the reset cleared, has risen by the number of old
-requests that the host answered, and until the host reports that it has
-discarded the others.
+before the reset has arrived. The allocator restarts at index 0 after the
+reset, and a response still on its way could otherwise answer a new group
+with the same index and PASID. Each old response that the host transfers
+after pcie_rsp_ready has returned to 1 counts as unexpected, so software
+waits until COUNTS[15:0], which the reset cleared, has risen by the number
+of those responses, and until the host reports that it has discarded the
+others. A response transferred at the first three edges after the fall
+completes its handshake but is dropped uncounted, so software does not count
+it.
 
 8.2 Reset of hclk alone
 -----------------------

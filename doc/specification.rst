@@ -443,7 +443,7 @@ group is released at once, so it always starts a new run, even when the tail
 run carries its tag. A parked descriptor that finds the list empty starts a
 run that is released at once, with the stream's last outcome and its own
 page, because the fault it was parked behind has already been answered and
-replayed.
+read out.
 
 4.3 Coalescing entries
 ----------------------
@@ -636,7 +636,9 @@ synchronous reset of the hclk domain. The slave takes a transfer in the
 first cycle after hrst_n rises. Registers use a
 synchronous reset, because the kit's scan flops have no asynchronous reset.
 Control registers are reset and pure data registers are not. The clock must
-run for at least 4 cycles while reset is asserted.
+run for at least 6 cycles while rst_n is asserted, so that the clk logic is
+in reset for at least 5 cycles (5.0 ns at 1000 MHz), which an hclk edge
+always samples.
 
 The synchronizer's output resets the port handshake registers (flt{c}_ready,
 rpl{c}_valid, pcie_req_valid and pcie_rsp_ready). One register later it
