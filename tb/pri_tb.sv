@@ -178,6 +178,14 @@ module pri_tb;
   real            power_from;
   real            power_to;
 
+  bit             edge_log_on;
+  real            clk_edge_ns [$];
+  real            hclk_edge_ns [$];
+  real            hclk_last_ns;
+  bit             pass_reading;
+  logic [31:0]    pass_reads [$];
+  real            pass_read_ns [$];
+
   // ---------------------------------------------------------------------------
   // Descriptor sources
   // ---------------------------------------------------------------------------
@@ -430,6 +438,17 @@ module pri_tb;
       hclk_checks = 1;
     if (hclk_checks && model != null && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
       model.error($sformatf("AHB hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
+  end
+
+  // Edge times for the register reads across clk resets
+  always @(posedge clk)
+    if (edge_log_on)
+      clk_edge_ns.push_back($realtime / 1ns);
+
+  always @(posedge hclk) begin
+    hclk_last_ns = $realtime / 1ns;
+    if (edge_log_on)
+      hclk_edge_ns.push_back(hclk_last_ns);
   end
 
   // ---------------------------------------------------------------------------
@@ -1859,6 +1878,7 @@ module pri_tb;
     traffic_on = 0;
     wait_idle(2000, "clk reset");
     reset_phases();
+    reset_reads();
   endtask
 
   // Resets of several lengths, falling at several phases of the register file's handshakes. An
@@ -1895,6 +1915,223 @@ module pri_tb;
     wait_clk(200);
     traffic_on = 0;
     wait_idle(2000, "reset phases");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Register reads across clk resets
+  // ---------------------------------------------------------------------------
+  // STATUS[0], STATUS[4] and COUNTS read 0 in every hclk cycle in which
+  // STATUS[1] reads 1, also in the first. A register is read at every hclk
+  // edge while rst_n falls, is held and rises between clk edges. STATUS and
+  // COUNTS cannot be read at one edge, so every reset is applied twice: a
+  // STATUS pass gives the edges at which STATUS[1] reads 1, and a COUNTS pass
+  // repeats the reset with the same order of clk, hclk and rst_n edges and
+  // checks COUNTS at those edges. The order is compared edge by edge, and a
+  // pair whose order differs is applied again.
+  task automatic reset_read_setup(input int unexpected, output int count);
+    bit [63:0] word;
+    expect_disabled = 0;
+    enable_core(1'b1);
+    if (unexpected != 0) begin
+      word = host.response_word(9'h100 | 9'(random.range(0, 255)), 4'd0, PASID_B);
+      void'(host.inject(word, cycle + 1));
+      wait_clk(4);
+    end
+    count = model.unexpected;
+    ahb_poll(ADDR_COUNTS, 32'h3F_FFFF, 32'(count), "COUNTS before the reset");
+    ahb_poll(ADDR_STATUS, 32'h3F, (count != 0) ? 32'h11 : 32'h01, "STATUS before the reset");
+  endtask
+
+  // Order of the clk and hclk edges after rst_n falls: for each hclk edge, the
+  // clk edges before it, = for one at the same time, r once rst_n has risen
+  function automatic string edge_order(input real fall_ns, input real rise_ns, input int window);
+    string text;
+    int    seen;
+    int    earlier;
+    bit    tie;
+    text = "";
+    seen = 0;
+    foreach (hclk_edge_ns[h]) begin
+      if (hclk_edge_ns[h] <= fall_ns || seen >= window)
+        continue;
+      seen++;
+      earlier = 0;
+      tie     = 0;
+      foreach (clk_edge_ns[e])
+        if (clk_edge_ns[e] > fall_ns && clk_edge_ns[e] < hclk_edge_ns[h] - 0.0005)
+          earlier++;
+        else if (clk_edge_ns[e] > fall_ns && clk_edge_ns[e] <= hclk_edge_ns[h] + 0.0005)
+          tie = 1;
+      text = {text, $sformatf("%0d%s%s ", earlier, tie ? "=" : "", (hclk_edge_ns[h] > rise_ns) ? "r" : "")};
+    end
+    return text;
+  endfunction
+
+  // One reset with a register read at every hclk edge. The first clk edge
+  // after the chosen hclk edge comes clk_phase ns after it; align >= 0 waits
+  // for that phase again. Returns the reads at the window's hclk edges after
+  // rst_n falls and the last read before that.
+  task automatic reset_pass(input logic [11:0] address, input int length, input int phase,
+                            input real align, output real clk_phase, output string order,
+                            output logic [31:0] prior, output logic [31:0] reads [$]);
+    real fall_ns;
+    real rise_ns;
+    real start_ns;
+    int  window;
+    bit  aligned;
+    window = int'((length + 2) * period_ns / 4.0) + 10;
+    pass_reads.delete();
+    pass_read_ns.delete();
+    reads.delete();
+    prior        = 'x;
+    aligned      = 0;
+    clk_phase    = 0.0;
+    fall_ns      = 0.0;
+    rise_ns      = 0.0;
+    pass_reading = 1;
+    edge_log_on  = 1;
+    fork
+      begin
+        @(negedge hclk);
+        ahb_address(address, 1'b0);
+        while (pass_reading) begin
+          @(negedge hclk);
+          pass_reads.push_back(ahb_hrdata);
+          pass_read_ns.push_back(hclk_last_ns);
+        end
+        ahb_idle();
+      end
+      begin
+        repeat (2) @(posedge hclk);
+        for (int k = 0; k < 800 && !aligned; k++) begin
+          @(posedge hclk);
+          start_ns = $realtime / 1ns;
+          @(posedge clk);
+          clk_phase = $realtime / 1ns - start_ns;
+          aligned   = align < 0.0 || (clk_phase - align < 0.0035 && align - clk_phase < 0.0035);
+        end
+        clk_edge_ns.delete();
+        hclk_edge_ns.delete();
+        if (aligned) begin
+          repeat (phase) @(posedge clk);
+          #(period_ns * 0.37 * 1ns);
+          fall_ns = $realtime / 1ns;
+          rst_n   = 1'b0;
+          expect_disabled = 1;
+          repeat (length) @(posedge clk);
+          #(period_ns * 0.61 * 1ns);
+          rise_ns = $realtime / 1ns;
+          rst_n   = 1'b1;
+          while (hclk_edge_ns.size() <= window)
+            @(posedge hclk);
+        end
+        pass_reading = 0;
+      end
+    join
+    @(negedge hclk);
+    edge_log_on = 0;
+    if (!aligned) begin
+      model.error($sformatf("reset reads: no hclk edge with clk %0.4f ns after it", align));
+      rst_n = 1'b1;
+      return;
+    end
+
+    order = edge_order(fall_ns, rise_ns, window);
+    foreach (pass_reads[k])
+      if (pass_read_ns[k] < fall_ns)
+        prior = pass_reads[k];
+      else if (reads.size() < window)
+        reads.push_back(pass_reads[k]);
+  endtask
+
+  task automatic reset_read_case(input int unexpected, input int length, input int phase,
+                                 inout int status_hits, inout int counts_hits, inout int repeats);
+    logic [31:0] status_reads [$];
+    logic [31:0] counts_reads [$];
+    logic [31:0] status_before;
+    logic [31:0] counts_before;
+    logic [31:0] old_status;
+    string       status_order;
+    string       counts_order;
+    string       what;
+    real         clk_phase;
+    real         counts_phase;
+    int          count;
+    int          first;
+    int          last;
+    bit          matched;
+    matched = 0;
+    for (int attempt = 0; attempt < 3 && !matched; attempt++) begin
+      what = $sformatf("reset reads, %0d clk cycles, phase %0d, %0s unexpected response", length, phase,
+                       (unexpected != 0) ? string'("with") : string'("without"));
+      if (attempt > 0)
+        repeats++;
+
+      // STATUS pass
+      reset_read_setup(unexpected, count);
+      old_status = (count != 0) ? 32'h11 : 32'h01;
+      reset_pass(ADDR_STATUS, length, phase, -1.0, clk_phase, status_order, status_before, status_reads);
+      first = -1;
+      last  = -1;
+      foreach (status_reads[k])
+        if (status_reads[k][1] === 1'b1) begin
+          if (first < 0)
+            first = k;
+          last = k;
+          if (status_reads[k] !== 32'h2)
+            model.error($sformatf("%s: STATUS read %0d after rst_n fell reads %h with STATUS[1] = 1, expected 00000002",
+                                  what, k, status_reads[k]));
+        end
+      if (first < 0) begin
+        model.error($sformatf("%s: STATUS[1] never read 1", what));
+        return;
+      end
+      for (int k = first; k <= last; k++)
+        if (status_reads[k][1] !== 1'b1)
+          model.error($sformatf("%s: STATUS[1] fell and rose again at read %0d", what, k));
+      if (((first > 0) ? status_reads[first - 1] : status_before) === old_status)
+        status_hits++;
+
+      // COUNTS pass at the same phase
+      reset_read_setup(unexpected, count);
+      reset_pass(ADDR_COUNTS, length, phase, clk_phase, counts_phase, counts_order, counts_before,
+                 counts_reads);
+      matched = counts_order == status_order;
+      if (!matched) begin
+        $display("INFO %s: edge order differs between the passes, applied again", what);
+        continue;
+      end
+      for (int k = first; k <= last; k++)
+        if (counts_reads[k] !== 32'h0)
+          model.error($sformatf("%s: COUNTS read %0d after rst_n fell reads %h, STATUS[1] = 1 at that edge",
+                                what, k, counts_reads[k]));
+      if (count != 0 && ((first > 0) ? counts_reads[first - 1] : counts_before) === 32'(count))
+        counts_hits++;
+    end
+    if (!matched)
+      model.error($sformatf("%s: no two passes with one edge order", what));
+  endtask
+
+  task automatic reset_reads();
+    int lengths [3];
+    int status_hits;
+    int counts_hits;
+    int repeats;
+    lengths        = '{6, 10, 20};
+    status_hits    = 0;
+    counts_hits    = 0;
+    repeats        = 0;
+    watchdog_limit = cycle + 60000;
+    for (int unexpected = 1; unexpected >= 0; unexpected--)
+      foreach (lengths[l])
+        for (int phase = 0; phase < 4; phase++)
+          reset_read_case(unexpected, lengths[l], phase, status_hits, counts_hits, repeats);
+    $display("INFO reset reads: old snapshot in the read before STATUS[1] rose in %0d STATUS and %0d COUNTS passes, %0d pairs applied again",
+             status_hits, counts_hits, repeats);
+    if (status_hits == 0 || counts_hits == 0)
+      model.error("reset reads: no pass read the old snapshot just before STATUS[1] rose");
+    expect_disabled = 0;
+    enable_core(1'b1);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2193,6 +2430,9 @@ module pri_tb;
     latency_replay_max      = 0;
     latency_request_samples = 0;
     latency_replay_samples  = 0;
+    edge_log_on             = 0;
+    hclk_last_ns            = 0.0;
+    pass_reading            = 0;
     foreach (ready_percent[c]) begin
       ready_percent[c]   = 100;
       ready_low_until[c] = 0;
