@@ -146,7 +146,7 @@ package pri_model_pkg;
   // Groups and faults of one {PASID, page} key
   class pri_key_state;
     pri_group groups[$];
-    pri_fault placed[$];
+    pri_fault placed[int][$];
     int       faults;
     int       unplaced;
 
@@ -486,12 +486,14 @@ package pri_model_pkg;
       early   = 0;
       gate    = 0;
       match   = null;
-      foreach (state.groups[j]) begin
+      // Groups are requested in order, so the scan from the newest stops at the
+      // first group whose successor was requested by the fault's transfer
+      for (int j = state.groups.size() - 1; j >= 0; j--) begin
         group     = state.groups[j];
         plausible = 1;
-        if (j > 0 && state.groups[j-1].response_cycle >= fault.accept_cycle)
-          plausible = 0;
         if (j + 1 < state.groups.size() && state.groups[j+1].request_cycle <= fault.accept_cycle)
+          break;
+        if (j > 0 && state.groups[j-1].response_cycle >= fault.accept_cycle)
           plausible = 0;
         if (!plausible)
           continue;
@@ -523,13 +525,14 @@ package pri_model_pkg;
       match.members.push_back(fault);
       if (fault.accept_cycle > match.response_cycle)
         released_joins++;
-      foreach (state.placed[k])
-        if (state.placed[k].group != match &&
-            state.placed[k].accept_cycle >= fault.accept_cycle - 1 &&
-            state.placed[k].accept_cycle <= fault.accept_cycle + 1)
-          error($sformatf("faults in consecutive cycles split: %s in %s, %s in %s", fault.name(),
-                          match.name(), state.placed[k].name(), state.placed[k].group.name()));
-      state.placed.push_back(fault);
+      // Placed faults by transfer cycle
+      for (int t = fault.accept_cycle - 1; t <= fault.accept_cycle + 1; t++)
+        if (state.placed.exists(t))
+          foreach (state.placed[t][k])
+            if (state.placed[t][k].group != match)
+              error($sformatf("faults in consecutive cycles split: %s in %s, %s in %s", fault.name(),
+                              match.name(), state.placed[t][k].name(), state.placed[t][k].group.name()));
+      state.placed[fault.accept_cycle].push_back(fault);
     endfunction
 
     // -------------------------------------------------------------------------
