@@ -33,6 +33,12 @@ module pri_tb;
 
   localparam int          RUN_END_GAP    = 4;
 
+  localparam int          SUSTAIN_WARMUP = 3000;
+  localparam int          SUSTAIN_WINDOW = 40000;
+  localparam int          SUSTAIN_KEYS   = 12;
+  localparam logic [35:0] SUSTAIN_PAGE   = 36'hE000;
+  localparam int          STALL_CYCLES   = 1000;
+
   // ---------------------------------------------------------------------------
   // Clocks, resets and ports
   // ---------------------------------------------------------------------------
@@ -160,6 +166,14 @@ module pri_tb;
   int             page_pool;
   bit [35:0]      page_base;
 
+  bit             sustained_on;
+  int             sustained_engines;
+  int             last_replay;
+  int             window_from;
+  int             window_count [4];
+  int             offer_gaps [4];
+  int             limit_gaps [4];
+
   bit             measure_on;
   int             measure_count [4];
   int             measure_first [4];
@@ -284,6 +298,49 @@ module pri_tb;
     end
   endfunction
 
+  // Every fault port offers a word in every cycle. A stream that holds
+  // nothing gets a fault on one of the keys, a stream that holds descriptors
+  // a parked word.
+  // Descriptors an engine may still send under the 120-descriptor rule
+  function automatic int engine_room(input int c, input int engine);
+    int used;
+    used = model.engine_outstanding[c * 4 + engine] + model.engine_reserved[c * 4 + engine];
+    for (int s = 0; s < 4; s++)
+      used += driver[c].queued_stream(engine * 4 + s);
+    return model.engine_limit - used;
+  endfunction
+
+  function automatic bit engines_full(input int c);
+    for (int e = 0; e < sustained_engines; e++)
+      if (model.engine_outstanding[c * 4 + e] + model.engine_reserved[c * 4 + e] < model.engine_limit)
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic void generate_sustained();
+    int engine;
+    int stream;
+    int busy;
+    int open [$];
+    for (int c = 0; c < 4; c++)
+      while (driver[c].queued() < 2) begin
+        open.delete();
+        for (int e = 0; e < sustained_engines; e++)
+          if (engine_room(c, e) > 0)
+            open.push_back(e);
+        if (open.size() == 0)
+          break;
+        engine = open[random.range(0, open.size() - 1)];
+        stream = random.range(0, 3);
+        busy   = model.stored(c * 16 + engine * 4 + stream) + driver[c].queued_stream(engine * 4 + stream);
+        if (busy > 0)
+          void'(send_parked(c, engine, stream, PASID_A));
+        else
+          void'(send_fault(c, engine, stream, PASID_A, SUSTAIN_PAGE + 36'(random.range(0, SUSTAIN_KEYS - 1)),
+                           3'(random.range(1, 7))));
+      end
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Port checks
   // ---------------------------------------------------------------------------
@@ -320,6 +377,13 @@ module pri_tb;
         $finish;
       end
 
+      if (sustained_on && cycle - last_replay > STALL_CYCLES) begin
+        $display("ERROR cycle %0d: watchdog: no replay for %0d cycles under the sustained workload", cycle,
+                 cycle - last_replay);
+        $display("BENCH FAIL watchdog");
+        $finish;
+      end
+
       // Transfers at this edge
       if (bench_active) begin
         for (int c = 0; c < 4; c++)
@@ -340,6 +404,9 @@ module pri_tb;
         for (int c = 0; c < 4; c++)
           if (rpl_valid[c] === 1'b1 && rpl_ready[c]) begin
             fault = model.replay_seen(c, rpl_data[c]);
+            last_replay = cycle;
+            if (sustained_on && cycle >= window_from && cycle < window_from + SUSTAIN_WINDOW)
+              window_count[c]++;
             if (measure_on) begin
               if (measure_count[c] == 0)
                 measure_first[c] = cycle;
@@ -399,6 +466,17 @@ module pri_tb;
 
       if (bench_active && traffic_on && !in_reset)
         generate_traffic();
+
+      if (bench_active && sustained_on && !in_reset) begin
+        if (cycle >= window_from && cycle < window_from + SUSTAIN_WINDOW)
+          for (int c = 0; c < 4; c++)
+            if (flt_valid[c] !== 1'b1) begin
+              offer_gaps[c]++;
+              if (engines_full(c))
+                limit_gaps[c]++;
+            end
+        generate_sustained();
+      end
 
       // Next cycle's inputs
       for (int c = 0; c < 4; c++) begin
@@ -816,9 +894,39 @@ module pri_tb;
         end
   endtask
 
+  // Faults and parked words on engines 0 to engines - 1 of every cluster, with
+  // the host answering 60 to 120 cycles after each Page Request. Replays are
+  // counted over the window after the warm-up.
+  task automatic sustained_phase(input string what, input int engines, output real rate);
+    real total;
+    sustained_engines = engines;
+    last_replay       = cycle;
+    window_from       = cycle + SUSTAIN_WARMUP;
+    foreach (window_count[c]) begin
+      window_count[c] = 0;
+      offer_gaps[c]   = 0;
+      limit_gaps[c]   = 0;
+    end
+    sustained_on = 1;
+    wait_clk(SUSTAIN_WARMUP + SUSTAIN_WINDOW);
+    sustained_on = 0;
+
+    total = 0.0;
+    foreach (window_count[c]) begin
+      total += real'(window_count[c]);
+      $display("INFO %s: cluster %0d replayed %0d descriptors in %0d cycles, port idle in %0d (%0d with its engines at the %0d-descriptor rule)",
+               what, c, window_count[c], SUSTAIN_WINDOW, offer_gaps[c], limit_gaps[c], model.engine_limit);
+    end
+    rate = total / real'(SUSTAIN_WINDOW) * 1000.0 / period_ns;
+    $display("INFO %s: %0.1f M descriptors/s", what, rate);
+    wait_idle(3000, what);
+  endtask
+
   task automatic test_workload();
     real rate;
     real worst;
+    real spread;
+    real pair;
     worst          = 1.0e9;
     watchdog_limit = 9000;
     bring_up();
@@ -836,8 +944,22 @@ module pri_tb;
       if (rate < worst)
         worst = rate;
     end
+
+    // Sustained traffic, spread over all engines and on one engine pair
+    watchdog_limit    = cycle + 2 * (SUSTAIN_WARMUP + SUSTAIN_WINDOW + 3000);
+    host.hold         = 0;
+    host.delay_min    = 60;
+    host.delay_max    = 120;
+    host.code_mode    = pri_host::CODE_RANDOM;
+    host.fail_percent = 10;
+    sustained_phase("sustained, four engines", 4, spread);
+    sustained_phase("sustained, engines 0 and 1", 2, pair);
     power_to = $realtime / 1ns;
-    $display("FIGURE replay_mdesc_per_s %0.1f", worst);
+
+    $display("FIGURE replay_mdesc_per_s %0.1f", (pair < spread) ? pair : spread);
+    $display("FIGURE replay_spread_mdesc_per_s %0.1f", spread);
+    $display("FIGURE replay_pair_mdesc_per_s %0.1f", pair);
+    $display("FIGURE replay_drain_mdesc_per_s %0.1f", worst);
     $display("FIGURE cycles %0d", cycle);
     $display("FIGURE power_from_ns %0.1f", power_from);
     $display("FIGURE power_to_ns %0.1f", power_to);
@@ -2421,6 +2543,10 @@ module pri_tb;
     page_pool               = 1;
     page_base               = 36'h7000;
     measure_on              = 0;
+    sustained_on            = 0;
+    sustained_engines       = 4;
+    last_replay             = 0;
+    window_from             = 0;
     probe_request           = 0;
     probe_replay            = 0;
     probe_request_start     = 0;
@@ -2439,6 +2565,9 @@ module pri_tb;
       measure_count[c]   = 0;
       measure_first[c]   = 0;
       measure_last[c]    = 0;
+      window_count[c]    = 0;
+      offer_gaps[c]      = 0;
+      limit_gaps[c]      = 0;
     end
 
     if (!$value$plusargs("period_ns=%f", period_ns))
