@@ -33,6 +33,12 @@ module pri_tb;
 
   localparam int          RUN_END_GAP    = 4;
 
+  localparam int          SUSTAIN_WARMUP = 3000;
+  localparam int          SUSTAIN_WINDOW = 40000;
+  localparam int          SUSTAIN_KEYS   = 12;
+  localparam logic [35:0] SUSTAIN_PAGE   = 36'hE000;
+  localparam int          STALL_CYCLES   = 1000;
+
   // ---------------------------------------------------------------------------
   // Clocks, resets and ports
   // ---------------------------------------------------------------------------
@@ -160,6 +166,14 @@ module pri_tb;
   int             page_pool;
   bit [35:0]      page_base;
 
+  bit             sustained_on;
+  int             sustained_engines;
+  int             last_replay;
+  int             window_from;
+  int             window_count [4];
+  int             offer_gaps [4];
+  int             limit_gaps [4];
+
   bit             measure_on;
   int             measure_count [4];
   int             measure_first [4];
@@ -177,6 +191,14 @@ module pri_tb;
 
   real            power_from;
   real            power_to;
+
+  bit             edge_log_on;
+  real            clk_edge_ns [$];
+  real            hclk_edge_ns [$];
+  real            hclk_last_ns;
+  bit             pass_reading;
+  logic [31:0]    pass_reads [$];
+  real            pass_read_ns [$];
 
   // ---------------------------------------------------------------------------
   // Descriptor sources
@@ -276,6 +298,49 @@ module pri_tb;
     end
   endfunction
 
+  // Every fault port offers a word in every cycle. A stream that holds
+  // nothing gets a fault on one of the keys, a stream that holds descriptors
+  // a parked word.
+  // Descriptors an engine may still send under the 120-descriptor rule
+  function automatic int engine_room(input int c, input int engine);
+    int used;
+    used = model.engine_outstanding[c * 4 + engine] + model.engine_reserved[c * 4 + engine];
+    for (int s = 0; s < 4; s++)
+      used += driver[c].queued_stream(engine * 4 + s);
+    return model.engine_limit - used;
+  endfunction
+
+  function automatic bit engines_full(input int c);
+    for (int e = 0; e < sustained_engines; e++)
+      if (model.engine_outstanding[c * 4 + e] + model.engine_reserved[c * 4 + e] < model.engine_limit)
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic void generate_sustained();
+    int engine;
+    int stream;
+    int busy;
+    int open [$];
+    for (int c = 0; c < 4; c++)
+      while (driver[c].queued() < 2) begin
+        open.delete();
+        for (int e = 0; e < sustained_engines; e++)
+          if (engine_room(c, e) > 0)
+            open.push_back(e);
+        if (open.size() == 0)
+          break;
+        engine = open[random.range(0, open.size() - 1)];
+        stream = random.range(0, 3);
+        busy   = model.stored(c * 16 + engine * 4 + stream) + driver[c].queued_stream(engine * 4 + stream);
+        if (busy > 0)
+          void'(send_parked(c, engine, stream, PASID_A));
+        else
+          void'(send_fault(c, engine, stream, PASID_A, SUSTAIN_PAGE + 36'(random.range(0, SUSTAIN_KEYS - 1)),
+                           3'(random.range(1, 7))));
+      end
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Port checks
   // ---------------------------------------------------------------------------
@@ -312,6 +377,13 @@ module pri_tb;
         $finish;
       end
 
+      if (sustained_on && cycle - last_replay > STALL_CYCLES) begin
+        $display("ERROR cycle %0d: watchdog: no replay for %0d cycles under the sustained workload", cycle,
+                 cycle - last_replay);
+        $display("BENCH FAIL watchdog");
+        $finish;
+      end
+
       // Transfers at this edge
       if (bench_active) begin
         for (int c = 0; c < 4; c++)
@@ -332,6 +404,9 @@ module pri_tb;
         for (int c = 0; c < 4; c++)
           if (rpl_valid[c] === 1'b1 && rpl_ready[c]) begin
             fault = model.replay_seen(c, rpl_data[c]);
+            last_replay = cycle;
+            if (sustained_on && cycle >= window_from && cycle < window_from + SUSTAIN_WINDOW)
+              window_count[c]++;
             if (measure_on) begin
               if (measure_count[c] == 0)
                 measure_first[c] = cycle;
@@ -392,6 +467,17 @@ module pri_tb;
       if (bench_active && traffic_on && !in_reset)
         generate_traffic();
 
+      if (bench_active && sustained_on && !in_reset) begin
+        if (cycle >= window_from && cycle < window_from + SUSTAIN_WINDOW)
+          for (int c = 0; c < 4; c++)
+            if (flt_valid[c] !== 1'b1) begin
+              offer_gaps[c]++;
+              if (engines_full(c))
+                limit_gaps[c]++;
+            end
+        generate_sustained();
+      end
+
       // Next cycle's inputs
       for (int c = 0; c < 4; c++) begin
         fault = bench_active ? driver[c].pick(model, cycle + 1, in_reset) : null;
@@ -430,6 +516,17 @@ module pri_tb;
       hclk_checks = 1;
     if (hclk_checks && model != null && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
       model.error($sformatf("AHB hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
+  end
+
+  // Edge times for the register reads across clk resets
+  always @(posedge clk)
+    if (edge_log_on)
+      clk_edge_ns.push_back($realtime / 1ns);
+
+  always @(posedge hclk) begin
+    hclk_last_ns = $realtime / 1ns;
+    if (edge_log_on)
+      hclk_edge_ns.push_back(hclk_last_ns);
   end
 
   // ---------------------------------------------------------------------------
@@ -797,9 +894,39 @@ module pri_tb;
         end
   endtask
 
+  // Faults and parked words on engines 0 to engines - 1 of every cluster, with
+  // the host answering 60 to 120 cycles after each Page Request. Replays are
+  // counted over the window after the warm-up.
+  task automatic sustained_phase(input string what, input int engines, output real rate);
+    real total;
+    sustained_engines = engines;
+    last_replay       = cycle;
+    window_from       = cycle + SUSTAIN_WARMUP;
+    foreach (window_count[c]) begin
+      window_count[c] = 0;
+      offer_gaps[c]   = 0;
+      limit_gaps[c]   = 0;
+    end
+    sustained_on = 1;
+    wait_clk(SUSTAIN_WARMUP + SUSTAIN_WINDOW);
+    sustained_on = 0;
+
+    total = 0.0;
+    foreach (window_count[c]) begin
+      total += real'(window_count[c]);
+      $display("INFO %s: cluster %0d replayed %0d descriptors in %0d cycles, port idle in %0d (%0d with its engines at the %0d-descriptor rule)",
+               what, c, window_count[c], SUSTAIN_WINDOW, offer_gaps[c], limit_gaps[c], model.engine_limit);
+    end
+    rate = total / real'(SUSTAIN_WINDOW) * 1000.0 / period_ns;
+    $display("INFO %s: %0.1f M descriptors/s", what, rate);
+    wait_idle(3000, what);
+  endtask
+
   task automatic test_workload();
     real rate;
     real worst;
+    real spread;
+    real pair;
     worst          = 1.0e9;
     watchdog_limit = 9000;
     bring_up();
@@ -817,8 +944,22 @@ module pri_tb;
       if (rate < worst)
         worst = rate;
     end
+
+    // Sustained traffic, spread over all engines and on one engine pair
+    watchdog_limit    = cycle + 2 * (SUSTAIN_WARMUP + SUSTAIN_WINDOW + 3000);
+    host.hold         = 0;
+    host.delay_min    = 60;
+    host.delay_max    = 120;
+    host.code_mode    = pri_host::CODE_RANDOM;
+    host.fail_percent = 10;
+    sustained_phase("sustained, four engines", 4, spread);
+    sustained_phase("sustained, engines 0 and 1", 2, pair);
     power_to = $realtime / 1ns;
-    $display("FIGURE replay_mdesc_per_s %0.1f", worst);
+
+    $display("FIGURE replay_mdesc_per_s %0.1f", (pair < spread) ? pair : spread);
+    $display("FIGURE replay_spread_mdesc_per_s %0.1f", spread);
+    $display("FIGURE replay_pair_mdesc_per_s %0.1f", pair);
+    $display("FIGURE replay_drain_mdesc_per_s %0.1f", worst);
     $display("FIGURE cycles %0d", cycle);
     $display("FIGURE power_from_ns %0.1f", power_from);
     $display("FIGURE power_to_ns %0.1f", power_to);
@@ -1859,6 +2000,7 @@ module pri_tb;
     traffic_on = 0;
     wait_idle(2000, "clk reset");
     reset_phases();
+    reset_reads();
   endtask
 
   // Resets of several lengths, falling at several phases of the register file's handshakes. An
@@ -1895,6 +2037,223 @@ module pri_tb;
     wait_clk(200);
     traffic_on = 0;
     wait_idle(2000, "reset phases");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Register reads across clk resets
+  // ---------------------------------------------------------------------------
+  // STATUS[0], STATUS[4] and COUNTS read 0 in every hclk cycle in which
+  // STATUS[1] reads 1, also in the first. A register is read at every hclk
+  // edge while rst_n falls, is held and rises between clk edges. STATUS and
+  // COUNTS cannot be read at one edge, so every reset is applied twice: a
+  // STATUS pass gives the edges at which STATUS[1] reads 1, and a COUNTS pass
+  // repeats the reset with the same order of clk, hclk and rst_n edges and
+  // checks COUNTS at those edges. The order is compared edge by edge, and a
+  // pair whose order differs is applied again.
+  task automatic reset_read_setup(input int unexpected, output int count);
+    bit [63:0] word;
+    expect_disabled = 0;
+    enable_core(1'b1);
+    if (unexpected != 0) begin
+      word = host.response_word(9'h100 | 9'(random.range(0, 255)), 4'd0, PASID_B);
+      void'(host.inject(word, cycle + 1));
+      wait_clk(4);
+    end
+    count = model.unexpected;
+    ahb_poll(ADDR_COUNTS, 32'h3F_FFFF, 32'(count), "COUNTS before the reset");
+    ahb_poll(ADDR_STATUS, 32'h3F, (count != 0) ? 32'h11 : 32'h01, "STATUS before the reset");
+  endtask
+
+  // Order of the clk and hclk edges after rst_n falls: for each hclk edge, the
+  // clk edges before it, = for one at the same time, r once rst_n has risen
+  function automatic string edge_order(input real fall_ns, input real rise_ns, input int window);
+    string text;
+    int    seen;
+    int    earlier;
+    bit    tie;
+    text = "";
+    seen = 0;
+    foreach (hclk_edge_ns[h]) begin
+      if (hclk_edge_ns[h] <= fall_ns || seen >= window)
+        continue;
+      seen++;
+      earlier = 0;
+      tie     = 0;
+      foreach (clk_edge_ns[e])
+        if (clk_edge_ns[e] > fall_ns && clk_edge_ns[e] < hclk_edge_ns[h] - 0.0005)
+          earlier++;
+        else if (clk_edge_ns[e] > fall_ns && clk_edge_ns[e] <= hclk_edge_ns[h] + 0.0005)
+          tie = 1;
+      text = {text, $sformatf("%0d%s%s ", earlier, tie ? "=" : "", (hclk_edge_ns[h] > rise_ns) ? "r" : "")};
+    end
+    return text;
+  endfunction
+
+  // One reset with a register read at every hclk edge. The first clk edge
+  // after the chosen hclk edge comes clk_phase ns after it; align >= 0 waits
+  // for that phase again. Returns the reads at the window's hclk edges after
+  // rst_n falls and the last read before that.
+  task automatic reset_pass(input logic [11:0] address, input int length, input int phase,
+                            input real align, output real clk_phase, output string order,
+                            output logic [31:0] prior, output logic [31:0] reads [$]);
+    real fall_ns;
+    real rise_ns;
+    real start_ns;
+    int  window;
+    bit  aligned;
+    window = int'((length + 2) * period_ns / 4.0) + 10;
+    pass_reads.delete();
+    pass_read_ns.delete();
+    reads.delete();
+    prior        = 'x;
+    aligned      = 0;
+    clk_phase    = 0.0;
+    fall_ns      = 0.0;
+    rise_ns      = 0.0;
+    pass_reading = 1;
+    edge_log_on  = 1;
+    fork
+      begin
+        @(negedge hclk);
+        ahb_address(address, 1'b0);
+        while (pass_reading) begin
+          @(negedge hclk);
+          pass_reads.push_back(ahb_hrdata);
+          pass_read_ns.push_back(hclk_last_ns);
+        end
+        ahb_idle();
+      end
+      begin
+        repeat (2) @(posedge hclk);
+        for (int k = 0; k < 800 && !aligned; k++) begin
+          @(posedge hclk);
+          start_ns = $realtime / 1ns;
+          @(posedge clk);
+          clk_phase = $realtime / 1ns - start_ns;
+          aligned   = align < 0.0 || (clk_phase - align < 0.0035 && align - clk_phase < 0.0035);
+        end
+        clk_edge_ns.delete();
+        hclk_edge_ns.delete();
+        if (aligned) begin
+          repeat (phase) @(posedge clk);
+          #(period_ns * 0.37 * 1ns);
+          fall_ns = $realtime / 1ns;
+          rst_n   = 1'b0;
+          expect_disabled = 1;
+          repeat (length) @(posedge clk);
+          #(period_ns * 0.61 * 1ns);
+          rise_ns = $realtime / 1ns;
+          rst_n   = 1'b1;
+          while (hclk_edge_ns.size() <= window)
+            @(posedge hclk);
+        end
+        pass_reading = 0;
+      end
+    join
+    @(negedge hclk);
+    edge_log_on = 0;
+    if (!aligned) begin
+      model.error($sformatf("reset reads: no hclk edge with clk %0.4f ns after it", align));
+      rst_n = 1'b1;
+      return;
+    end
+
+    order = edge_order(fall_ns, rise_ns, window);
+    foreach (pass_reads[k])
+      if (pass_read_ns[k] < fall_ns)
+        prior = pass_reads[k];
+      else if (reads.size() < window)
+        reads.push_back(pass_reads[k]);
+  endtask
+
+  task automatic reset_read_case(input int unexpected, input int length, input int phase,
+                                 inout int status_hits, inout int counts_hits, inout int repeats);
+    logic [31:0] status_reads [$];
+    logic [31:0] counts_reads [$];
+    logic [31:0] status_before;
+    logic [31:0] counts_before;
+    logic [31:0] old_status;
+    string       status_order;
+    string       counts_order;
+    string       what;
+    real         clk_phase;
+    real         counts_phase;
+    int          count;
+    int          first;
+    int          last;
+    bit          matched;
+    matched = 0;
+    for (int attempt = 0; attempt < 3 && !matched; attempt++) begin
+      what = $sformatf("reset reads, %0d clk cycles, phase %0d, %0s unexpected response", length, phase,
+                       (unexpected != 0) ? string'("with") : string'("without"));
+      if (attempt > 0)
+        repeats++;
+
+      // STATUS pass
+      reset_read_setup(unexpected, count);
+      old_status = (count != 0) ? 32'h11 : 32'h01;
+      reset_pass(ADDR_STATUS, length, phase, -1.0, clk_phase, status_order, status_before, status_reads);
+      first = -1;
+      last  = -1;
+      foreach (status_reads[k])
+        if (status_reads[k][1] === 1'b1) begin
+          if (first < 0)
+            first = k;
+          last = k;
+          if (status_reads[k] !== 32'h2)
+            model.error($sformatf("%s: STATUS read %0d after rst_n fell reads %h with STATUS[1] = 1, expected 00000002",
+                                  what, k, status_reads[k]));
+        end
+      if (first < 0) begin
+        model.error($sformatf("%s: STATUS[1] never read 1", what));
+        return;
+      end
+      for (int k = first; k <= last; k++)
+        if (status_reads[k][1] !== 1'b1)
+          model.error($sformatf("%s: STATUS[1] fell and rose again at read %0d", what, k));
+      if (((first > 0) ? status_reads[first - 1] : status_before) === old_status)
+        status_hits++;
+
+      // COUNTS pass at the same phase
+      reset_read_setup(unexpected, count);
+      reset_pass(ADDR_COUNTS, length, phase, clk_phase, counts_phase, counts_order, counts_before,
+                 counts_reads);
+      matched = counts_order == status_order;
+      if (!matched) begin
+        $display("INFO %s: edge order differs between the passes, applied again", what);
+        continue;
+      end
+      for (int k = first; k <= last; k++)
+        if (counts_reads[k] !== 32'h0)
+          model.error($sformatf("%s: COUNTS read %0d after rst_n fell reads %h, STATUS[1] = 1 at that edge",
+                                what, k, counts_reads[k]));
+      if (count != 0 && ((first > 0) ? counts_reads[first - 1] : counts_before) === 32'(count))
+        counts_hits++;
+    end
+    if (!matched)
+      model.error($sformatf("%s: no two passes with one edge order", what));
+  endtask
+
+  task automatic reset_reads();
+    int lengths [3];
+    int status_hits;
+    int counts_hits;
+    int repeats;
+    lengths        = '{6, 10, 20};
+    status_hits    = 0;
+    counts_hits    = 0;
+    repeats        = 0;
+    watchdog_limit = cycle + 60000;
+    for (int unexpected = 1; unexpected >= 0; unexpected--)
+      foreach (lengths[l])
+        for (int phase = 0; phase < 4; phase++)
+          reset_read_case(unexpected, lengths[l], phase, status_hits, counts_hits, repeats);
+    $display("INFO reset reads: old snapshot in the read before STATUS[1] rose in %0d STATUS and %0d COUNTS passes, %0d pairs applied again",
+             status_hits, counts_hits, repeats);
+    if (status_hits == 0 || counts_hits == 0)
+      model.error("reset reads: no pass read the old snapshot just before STATUS[1] rose");
+    expect_disabled = 0;
+    enable_core(1'b1);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2184,6 +2543,10 @@ module pri_tb;
     page_pool               = 1;
     page_base               = 36'h7000;
     measure_on              = 0;
+    sustained_on            = 0;
+    sustained_engines       = 4;
+    last_replay             = 0;
+    window_from             = 0;
     probe_request           = 0;
     probe_replay            = 0;
     probe_request_start     = 0;
@@ -2193,12 +2556,18 @@ module pri_tb;
     latency_replay_max      = 0;
     latency_request_samples = 0;
     latency_replay_samples  = 0;
+    edge_log_on             = 0;
+    hclk_last_ns            = 0.0;
+    pass_reading            = 0;
     foreach (ready_percent[c]) begin
       ready_percent[c]   = 100;
       ready_low_until[c] = 0;
       measure_count[c]   = 0;
       measure_first[c]   = 0;
       measure_last[c]    = 0;
+      window_count[c]    = 0;
+      offer_gaps[c]      = 0;
+      limit_gaps[c]      = 0;
     end
 
     if (!$value$plusargs("period_ns=%f", period_ns))
