@@ -65,8 +65,8 @@ endef
 # setup endpoints at most 0.1 ps better than sign-off and the worst 100 FF
 # hold endpoints at most 0.5 ps better, so each takes 1 ps. The reroute of
 # the first round's changes cost 6.7 ps of setup and no hold, so setup
-# takes 7 ps more. Hold keeps 4 ps at FF, the frozen database's worst FF
-# hold at sign-off.
+# takes 7 ps more. Hold keeps 4 ps at FF, the worst FF hold at sign-off of
+# the frozen database of releases 1.0 to 2.0.
 ECO_AIMS = ECO_SETUP_SIGNOFF=1 ECO_SETUP_REROUTE=7 ECO_HOLD_SIGNOFF=1 ECO_HOLD_MARGIN=4
 ECO_SET_RC = $(KIT_DIR)/setRC.tcl
 

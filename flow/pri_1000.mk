@@ -25,12 +25,12 @@ CORE_HEIGHT     = 190.080
 
 # The final database is the ECO stage's (flow/pri_1000_eco.mk), which fixes
 # the last violations of the routed layout. Its aims past each limit, in
-# ps, as eco/2_repair.tcl takes them. On the grade's 5_3_fill the ECO's
-# extraction read sign-off's worst 100 SS setup endpoints at most 0.4 ps
-# better and the worst 100 FF hold endpoints at most 0.2 ps better than
-# sign-off (eco/slack_difference.py), so each takes 1 ps. Setup keeps the
-# kit-update ECO's measured 7 ps for a reroute, and hold keeps 4 ps at FF,
-# as pri's frozen database does.
+# ps, as eco/2_repair.tcl takes them. On the grade's 5_3_fill of release
+# 2.0 the ECO's extraction read sign-off's worst 100 SS setup endpoints at
+# most 0.4 ps better and the worst 100 FF hold endpoints at most 0.2 ps
+# better than sign-off (eco/slack_difference.py), so each takes 1 ps.
+# Setup keeps the kit-update ECO's measured 7 ps for a reroute, and hold
+# keeps 4 ps at FF, as the kit-update ECO does.
 FINAL_STAGE     = 5_7_eco_fill
 GRADE_ECO_AIMS  = ECO_SETUP_SIGNOFF=1 ECO_SETUP_REROUTE=7 ECO_HOLD_SIGNOFF=1 ECO_HOLD_MARGIN=4
 
