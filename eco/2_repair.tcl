@@ -62,8 +62,10 @@ if {$repair} {
   set hold_aim  [expr {$::env(ECO_HOLD_SIGNOFF) + $::env(ECO_HOLD_MARGIN)}]
   repair_design
   repair_timing -setup -hold -setup_margin $setup_aim -hold_margin $hold_aim {*}$options
+  set scan_resized [resize_scan_en_repeaters update_parasitics]
   write_report ${output}_after.txt {
     report_corner_slack
+    puts "scan_en repeaters resized: [join $scan_resized {, }]"
   }
 }
 # Rebuilt logic can reach an input port past its buffer

@@ -37,52 +37,7 @@ repair_timing -setup -hold -hold_margin $hold_margin
 # ---------------------------------------------------------------------------
 # scan_en tree
 # ---------------------------------------------------------------------------
-# scan_en is held constant in each mode, so the repairs leave the tree of
-# repeaters behind it alone, while sign-off still holds its pins to their
-# slew limit. With the case analysis lifted, each repeater that then
-# misses the limit takes the next larger size of its kind.
-set ladders {
-  INV {xp33 xp67 x1 x2 x3 x4 x5 x6 x8 x11 x13}
-  BUF {x2 x3 x4 x5 x6f x8 x10 x12 x16f}
-  HB  {1xp67 2xp67 3xp67 4xp67}
-}
-
-proc next_size {master} {
-  if {![regexp {^(INV|BUF|HB)(\w+?)_(ASAP7_75t_\w+)$} $master -> kind size flavor]} { return "" }
-  set ladder [dict get $::ladders $kind]
-  # A size on the level's dont_use list is passed over
-  foreach next [lrange $ladder [expr {[lsearch -exact $ladder $size] + 1}] end] {
-    if {"$kind${next}_$flavor" ni $::level_dont_use} { return $kind${next}_$flavor }
-  }
-  return ""
-}
-
-proc slew_violators {} {
-  with_output_to_variable text {report_check_types -max_slew -violators -scenes slow}
-  set drivers {}
-  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $text] {
-    set net [get_nets -of_objects [get_pins $pin]]
-    lappend drivers {*}[get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
-  }
-  return [lsort -unique [lmap cell $drivers { get_full_name $cell }]]
-}
-
-set scan_resized {}
-unset_case_analysis [get_ports scan_en]
-estimate_parasitics -placement
-for {set round 0} {$round < 6} {incr round} {
-  set resized 0
-  foreach name [slew_violators] {
-    set larger [next_size [get_property [get_cells $name] ref_name]]
-    if {$larger eq ""} continue
-    replace_cell $name $larger
-    lappend scan_resized "$name $larger"
-    incr resized
-  }
-  if {!$resized} break
-  estimate_parasitics -placement
-}
-set_case_analysis 0 [get_ports scan_en]
+set scan_resized [resize_scan_en_repeaters {estimate_parasitics -placement}]
 
 detailed_placement
 check_placement
