@@ -18,8 +18,9 @@ plan was then reviewed in the same way and gave cases S-1 to S-7, which led
 to the present revision of the design. The protocol models gave cases M-1 to
 M-3 (Waddington-PRI Specification, section 13), a simulation of hclk resets
 gave case V-1, and a control mutant that the bench did not catch gave case
-V-2. Each finding below held for the document or design examined and is
-fixed in the Waddington-PRI Specification and the Waddington-PRI Interface.
+V-2. Each finding below held for the document or design examined and, except
+OP-4, is fixed in the Waddington-PRI Specification and the Waddington-PRI
+Interface.
 Severity is high where the design would fail a requirement or sign-off, and
 medium where it would lose rate or margin or return a wrong register value.
 
@@ -67,9 +68,11 @@ under make model. A case that no bench run reaches is said so in its row.
        SRAM, so a cluster with one streaming engine replays at most once
        every two cycles.
      - high
-     - The throughput figure is defined as the drain rate of stored released
-       descriptors, and the workload drains queues filled before it.
-     - test=workload (replay_mdesc_per_s)
+     - Not fixed. The figure is measured under sustained traffic, where
+       the block misses 3,500 M descriptors/s. The miss is listed in the
+       README and in signoff/pending. A cluster drains stored released
+       descriptors at one a cycle.
+     - test=workload (replay_mdesc_per_s, replay_drain_mdesc_per_s)
    * - OP-5
      - A walk sees a run's end only after reading past it, and a released
        tail run needs a table read, so short runs halve the rate.

@@ -254,10 +254,11 @@ The table below lists the views of one level.
      - Copy of the level's merged stream, with the SRAM macros as their LEF
        views
    * - ``lef/pri.lef``
-     - Abstract with the 260.496 x 187.920 um outline, every signal pin on
-       its layer and rectangle (M5 on the north and south edges, M4 on the
-       east edge), VDD and VSS as 12 M9 straps each, and blockages over the
-       whole outline on M1 to M8
+     - Abstract with the 260.496 x 187.920 um outline (269.568 x 194.400 um
+       for ``pri_1000``), every signal pin on its layer and rectangle (M5 on
+       the north and south edges, M4 on the east edge), VDD and VSS as 12 M9
+       straps each (13 each for ``pri_1000``), and blockages over the whole
+       outline on M1 to M8
    * - ``lib/pri_{SS,TT,FF}.lib``
      - Late timing models in the functional mode (section 8.3)
    * - ``lib/pri_{SS,TT,FF}_early.lib``
@@ -280,16 +281,17 @@ and M9 are dropped, and it compares each supply strap with the database.
 M8 stays blocked because it carries the block's power mesh.
 
 Each level is extracted once from its final DEF with its own rules (the
-kit's for ``pri``, the kit update's for ``pri_eco``), and the three SPEF
-files hold that one extraction, each read with its corner's libraries. The
-technology LEF gives the cut layers no resistance, so the session first puts
+kit's for ``pri``, the kit update's for ``pri_eco`` and ``pri_1000``), and
+the three SPEF files hold that one extraction, each read with its corner's
+libraries. The technology LEF gives the cut layers no resistance, so the session first puts
 the via resistances of the kit's RC script on them (17.2 ohm on V1 to V3,
 11.8 ohm on V4 and V5, 8.2 ohm on V6 and V7, 6.3 ohm on V8). The parasitics
 that the layout flow and the ECO write for their own timing leave every via
 at zero ohms, so they are not handed off. The hand-off SPEF of each level
 equals the parasitics that sign-off extracted from the same database, apart
-from the header (``make release`` at f6ebe8d, section 8.6). The ECO
-level's models are thus written at the updated RC.
+from the date in the header, as release 2.1's views show (runs/, Release
+2.1). The models of ``pri_eco`` and ``pri_1000`` are thus written at the
+updated RC.
 
 The hand-off GDS equals the level's file, and the views check compares its
 SHA-256 with the stream that the level's whole sign-off judged.
@@ -327,22 +329,21 @@ block's pins with its own derates and uncertainty, as for any other path.
 corner only (``flow/7_3_liberty.tcl``), from a copy of the functional
 mode's stand-alone constraints in which each port's driving cell is
 replaced by its early and late transitions at the port. This writer sets
-the constraints' derates aside. Its SS model of ``pri`` was byte for byte
-the same with the derates of the constraints (0.95 and 1.05), with none,
-and with 0.5 and 1.5. It also times each input from an ideal ramp at the
-pin, so a long port net gets a wire delay and a slew at its first load that
-sign-off's driven net does not have. Its arcs therefore lie below
-sign-off's (section 8.3.2).
+the constraints' derates aside. It also times each input from an ideal ramp
+at the pin, so a long port net gets a wire delay and a slew at its first
+load that sign-off's driven net does not have. Nearly all its arcs
+therefore lie below sign-off's. The file ``reports/margins_CORNER.tsv`` in
+the views folder gives each arc's first value beside sign-off's figure and
+the value written.
 
 The functional constraint session of each corner (``flow/7_2_sdc.tcl``)
 times the level as sign-off does, with the derates and driving cells, and
 writes each port's worst slack and arrival by edge and check to
 ``work/port_times_func_CORNER.tsv``. An input's times are read at its loads,
 past the driving cell, because the timer adds the driver's delay on the
-wires to them. On the 30 inputs with the largest loads the wire delay that
-follows the driver was 0.000 ps at SS (views session of 22 December 2026),
-so a load's arrival is the port's. The clock ports' arrivals are read at
-their loads too. ``scripts/model_margins.py`` then writes the two models
+wires to them. The wire delay that follows the driver on the most loaded
+inputs was not measured in release 2.1. The clock ports' arrivals are read
+at their loads too. ``scripts/model_margins.py`` then writes the two models
 from the first one. The table below gives sign-off's figure that each arc
 takes, in ps from the clock pin's edge.
 
@@ -367,14 +368,13 @@ takes, in ps from the clock pin's edge.
 
 An arc whose first value lies above sign-off's figure keeps its value.
 The writer indexes an output's tables by the driving cell's whole load,
-the block's own output net included, which reaches 17.4 fF on the longest
-nets, and gives the pin that net's capacitance. OpenSTA adds a pin's
-capacitance to the load, and a tool that does not would read such a table
-at too small a load, by up to 57.8 ps on the views of ``pri_eco`` at SS.
-Each output table
-is therefore read again at every index plus the pin's own load, and the
-output pins carry no capacitance, so that every tool reads the tables at
-the chip's load alone. A clock-to-output table is then moved as a whole to
+the block's own output net included, and gives the pin that net's
+capacitance. In release 2.1's views the largest output net is that of
+``scan_out[13]`` of ``pri_eco`` at 33.9 fF (runs/, Release 2.1). OpenSTA
+adds a pin's capacitance to the load, and a tool that does not would read
+such a table at too small a load. Each output table is therefore read
+again at every index plus the pin's own load, and the output pins carry no
+capacitance, so that every tool reads the tables at the chip's load alone. A clock-to-output table is then moved as a whole to
 sign-off's figure at 4 fF, so its slope against load stays the driving
 cell's, and a chip load above 4 fF adds that slope. Every figure is
 rounded to 0.01 ps away from sign-off's side.
@@ -394,108 +394,76 @@ computed from the worst slack of the level's whole sign-off (section 8.6).
 Sign-off's table keeps one path an endpoint. For a port whose worst
 endpoint lists another start there, such as ``hrst_n``, the table's slack
 lies above the port's own worst, and the model, which takes the session's
-worst, lies above the figure, by up to 69.3 ps. The table below gives the model minus sign-off's
-figure, in ps, as the smallest and largest over the ports. For the early
-clock-to-output it gives sign-off's figure minus the model. The release 1.1
-models, which had no early file, are compared with their late table in both
-columns. The figures of release 1.1 come from its views compared in the
-same way, and those of release 1.2 from ``make release`` (section 8.6). A
-0.00 stands for differences of under 0.001 ps below the figure, within the
-1 fs step of sign-off's table.
+worst, lies above the figure. The largest such difference is 354.33 ps, on
+the setup of ``ahb_haddr[11]`` of ``pri_eco`` at SS. The table below gives
+the model minus sign-off's figure, in ps, as the smallest and largest over
+the ports. For the early clock-to-output it gives sign-off's figure minus
+the model. The figures come from release 2.1's views checks (runs/,
+Release 2.1). A 0.00 stands for differences of under 0.001 ps below the
+figure, within the 1 fs step of sign-off's table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 8 10 17 17 18 18
+   :widths: 14 10 19 19 19 19
 
    * - Level
      - Corner
-     - Models
      - Input setup
      - Input hold
      - Clock to output
      - Early clock to output
    * - ``pri``
      - SS
-     - 1.1
-     - -33.93 to +37.30
-     - -35.34 to -9.07
-     - -30.11 to -13.74
-     - -51.61 to -21.90
-   * - ``pri``
-     - SS
-     - 1.2
-     - 0.00 to +69.28
-     - 0.00 to +0.01
+     - 0.00 to +200.71
+     - 0.00 to +1.26
      - 0.00 to +0.01
      - 0.00 to +0.01
    * - ``pri``
      - TT
-     - 1.1
-     - -23.24 to +25.60
-     - -29.38 to -6.28
-     - -24.44 to -9.25
-     - -36.48 to -15.26
-   * - ``pri``
-     - TT
-     - 1.2
-     - 0.00 to +47.77
-     - 0.00 to +0.11
+     - 0.00 to +130.10
+     - 0.00 to +3.70
      - 0.00 to +0.01
      - 0.00 to +0.01
    * - ``pri``
      - FF
-     - 1.1
-     - -17.19 to +14.79
-     - -24.11 to -4.74
-     - -21.95 to -6.80
-     - -27.89 to -11.17
-   * - ``pri``
-     - FF
-     - 1.2
-     - 0.00 to +31.31
-     - 0.00 to +0.01
+     - 0.00 to +94.30
+     - 0.00 to +23.42
      - 0.00 to +0.01
      - 0.00 to +0.01
    * - ``pri_eco``
      - SS
-     - 1.1
-     - -35.85 to +35.90
-     - -38.60 to +21.39
-     - -31.57 to -13.32
-     - -56.39 to -22.58
+     - 0.00 to +354.33
+     - 0.00 to +24.98
+     - 0.00 to +0.01
+     - 0.00 to +0.01
    * - ``pri_eco``
+     - TT
+     - 0.00 to +243.78
+     - 0.00 to +17.72
+     - 0.00 to +0.01
+     - 0.00 to +0.01
+   * - ``pri_eco``
+     - FF
+     - 0.00 to +110.11
+     - 0.00 to +15.79
+     - 0.00 to +0.01
+     - 0.00 to +0.01
+   * - ``pri_1000``
      - SS
-     - 1.2
-     - 0.00 to +68.90
-     - 0.00 to +33.36
+     - 0.00 to +330.63
+     - 0.00 to +6.12
      - 0.00 to +0.01
      - 0.00 to +0.01
-   * - ``pri_eco``
+   * - ``pri_1000``
      - TT
-     - 1.1
-     - -25.04 to +33.06
-     - -31.52 to +11.81
-     - -25.41 to -9.01
-     - -39.41 to -15.70
-   * - ``pri_eco``
-     - TT
-     - 1.2
-     - 0.00 to +56.20
-     - 0.00 to +20.22
+     - 0.00 to +297.51
+     - 0.00 to +12.91
      - 0.00 to +0.01
      - 0.00 to +0.01
-   * - ``pri_eco``
+   * - ``pri_1000``
      - FF
-     - 1.1
-     - -18.87 to +23.40
-     - -26.39 to +6.43
-     - -22.74 to -6.66
-     - -29.65 to -11.44
-   * - ``pri_eco``
-     - FF
-     - 1.2
-     - 0.00 to +40.81
-     - 0.00 to +12.89
+     - 0.00 to +227.62
+     - 0.00 to +12.79
      - 0.00 to +0.01
      - 0.00 to +0.01
 
@@ -514,10 +482,10 @@ their delays against the clock alone. The functional files differ from the
 mode file in the resolved reference registers only. The shift files also
 move the case analysis of ``scan_en`` off the clock gates (section 8.4.1).
 
-The table below gives the registers that were resolved for each level.
-Both modes name the same register at each corner, and each is the register
-that sign-off's own modes name, as the hand-off parasitics equal sign-off's.
-Their clock arrivals are those of section 9.2.
+The table below gives the registers that were resolved for each level in
+release 2.1's views (runs/, Release 2.1). Both modes name the same register
+at each corner, and each is the register that sign-off's own modes name, as
+the hand-off parasitics equal sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -530,56 +498,82 @@ Their clock arrivals are those of section 9.2.
    * - ``pri``
      - SS
      - clk
-     - ``u_coalesce.g_entry[15].key_q[1]$_DFF_P_``
+     - ``g_cluster[1].u_streams.g_context[0].head_page_q[26]$_DFF_P_``
    * - ``pri``
      - SS
      - hclk
-     - ``u_csr.u_core_in_reset_sync.stage2$_DFF_P_``
+     - ``u_csr.mirror_status[1]$_SDFF_PP0_``
    * - ``pri``
      - TT
      - clk
-     - ``g_cluster[2].u_sequencer.read_entry_q[19]$_DFF_P_``
+     - ``g_cluster[0].u_sequencer.g_queue[0].data_q[143]$_DFF_P_``
    * - ``pri``
      - TT
      - hclk
-     - ``u_csr.u_mirror_ack_sync.stage2$_DFF_P_``
+     - ``u_csr.ahb_hrdata[26]$_SDFFE_PP0P_``
    * - ``pri``
      - FF
      - clk
-     - ``g_cluster[3].u_sequencer.read_entry_q[36]$_DFF_P_``
+     - ``g_cluster[1].u_sequencer.g_queue[1].data_q[105]$_DFF_P_``
    * - ``pri``
      - FF
      - hclk
-     - ``u_csr.mirror_status[17]$_SDFF_PP0_``
+     - ``u_csr.prg_data[11]$_SDFF_PP0_``
    * - ``pri_eco``
      - SS
      - clk
-     - ``g_cluster[0].u_streams.g_context[13].second_slot_q[6]$_SDFFE_PP0P_``
+     - ``u_group.busy_q[57]$_SDFFE_PP0P_``
    * - ``pri_eco``
      - SS
      - hclk
-     - ``u_csr.mirror_status[11]$_SDFF_PP0_``
+     - ``u_csr.mirror_status[20]$_SDFF_PP0_``
    * - ``pri_eco``
      - TT
      - clk
-     - ``g_cluster[0].g_pair[0].u_queue.free_map_q[28]$_SDFF_PP1_``
+     - ``g_cluster[1].u_streams.g_context[15].head_tag_q[1]$_DFF_P_``
    * - ``pri_eco``
      - TT
      - hclk
-     - ``u_csr.mirror_status[11]$_SDFF_PP0_``
+     - ``u_csr.u_mirror_nack_sync.stage1$_DFF_P_``
    * - ``pri_eco``
      - FF
      - clk
-     - ``g_cluster[2].g_pair[0].u_queue.free_map_q[187]$_SDFF_PP1_``
+     - ``u_coalesce.g_entry[23].key_q[43]$_DFF_P_``
    * - ``pri_eco``
      - FF
      - hclk
-     - ``u_csr.mirror_status[6]$_SDFF_PP0_``
+     - ``u_csr.mirror_status[7]$_SDFF_PP0_``
+   * - ``pri_1000``
+     - SS
+     - clk
+     - ``g_cluster[2].u_streams.g_context[2].head_page_q[24]$_DFF_P_``
+   * - ``pri_1000``
+     - SS
+     - hclk
+     - ``u_csr.write_cancelled$_SDFF_PP0_``
+   * - ``pri_1000``
+     - TT
+     - clk
+     - ``g_cluster[0].g_pair[0].u_queue.free_count_q[2]$_SDFFE_PP0P_``
+   * - ``pri_1000``
+     - TT
+     - hclk
+     - ``u_csr.prg_data[7]$_SDFF_PP0_``
+   * - ``pri_1000``
+     - FF
+     - clk
+     - ``u_request.g_entry[1].payload_q[20]$_DFF_P_``
+   * - ``pri_1000``
+     - FF
+     - hclk
+     - ``u_csr.ahb_hrdata[9]$_SDFFE_PP0P_``
 
 The register differs with corner and level, so there is one file for each
 mode and corner. A delay counted from the clock's ideal edge instead is the
-budget plus the arrival, for example 460 + 266.5 = 726.5 ps for a cluster
-input of ``pri_eco`` at SS.
+budget plus the register's clock arrival. For the setup of a cluster input
+of ``pri_eco`` at SS this is 460 + 291.2 = 751.2 ps, with the register's
+late arrival from the functional session of release 2.1's views (runs/,
+Release 2.1).
 
 8.4.1 Shift mode
 ~~~~~~~~~~~~~~~~
@@ -588,7 +582,7 @@ The shift mode holds ``scan_en`` at 1 on its port, which reaches the SE pins
 of the 24,362 scan flops and the test enables (SE) of the 247 clock gates
 through a tree of buffers and inverter pairs. OpenSTA passes no clock edge
 through an integrated clock gate whose enable or test enable is held at 1,
-so in a fresh session with the mode file as written 24,531 endpoints behind
+so in a fresh session with the mode file as written the endpoints behind
 the gates are unclocked and ``check_setup`` fails. Sign-off times them. The
 session that writes the shift files therefore replaces the port's case
 analysis while the mode file is read, as the table below shows. The mode
@@ -626,17 +620,19 @@ functional mode's reference registers, whereas the mode file as written
 would choose them among the ungated registers alone. The functional files need no replacement, because
 ``scan_en`` at 0 leaves the gates to their functional enable.
 ``make views-sdc-check-bad-shift`` puts the case analysis back on the port
-of a copy of the SS file, and the fresh session then reports the 24,531
-unconstrained endpoints and fails.
+of a copy of the SS file, and the fresh session then reports unconstrained
+endpoints and fails. In release 2.1 it reported 27,175 of them on ``pri``,
+24,599 on ``pri_eco`` and 27,107 on ``pri_1000`` (runs/, Release 2.1).
 
 8.4.2 Timing in a fresh session
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each file is read in a fresh session with the netlist and the parasitics
-alone. ``check_setup`` is clean in both modes at every corner on both
-levels. The table below gives the worst slacks in ps, from ``make
-release`` at f6ebe8d (section 8.6). Each equals the worst slack of the level's
-whole sign-off within 0.1 ps, against the check's tolerance of 10 ps.
+alone. ``check_setup`` is clean in both modes at every corner on the three
+levels. The table below gives the worst slacks in ps, from release 2.1's
+views checks (runs/, Release 2.1). Each equals the worst slack of the
+level's whole sign-off within 0.1 ps, against the check's tolerance of
+10 ps.
 
 .. list-table::
    :header-rows: 1
@@ -650,47 +646,66 @@ whole sign-off within 0.1 ps, against the check's tolerance of 10 ps.
      - shift hold
    * - ``pri``
      - SS
-     - 107.0
-     - 13.1
-     - 5,633.8
-     - 13.1
+     - 95.4
+     - 19.6
+     - 5,618.7
+     - 19.6
    * - ``pri``
      - TT
-     - 223.5
-     - 7.4
-     - 5,745.0
-     - 7.4
+     - 212.4
+     - 11.0
+     - 5,728.8
+     - 11.0
    * - ``pri``
      - FF
-     - 276.9
-     - 4.0
-     - 5,805.0
-     - 4.0
+     - 275.1
+     - 2.0
+     - 5,793.4
+     - 2.0
    * - ``pri_eco``
      - SS
-     - 7.9
-     - 28.5
-     - 5,638.5
-     - 28.5
+     - 7.7
+     - 33.0
+     - 5,601.4
+     - 33.0
    * - ``pri_eco``
      - TT
-     - 178.3
-     - 18.4
-     - 5,745.2
-     - 18.4
+     - 179.7
+     - 16.8
+     - 5,719.4
+     - 16.8
    * - ``pri_eco``
      - FF
-     - 247.8
-     - 7.5
-     - 5,801.1
-     - 7.5
+     - 243.0
+     - 3.2
+     - 5,784.8
+     - 3.2
+   * - ``pri_1000``
+     - SS
+     - 47.5
+     - 32.8
+     - 5,677.1
+     - 32.8
+   * - ``pri_1000``
+     - TT
+     - 130.7
+     - 22.3
+     - 5,767.5
+     - 22.3
+   * - ``pri_1000``
+     - FF
+     - 173.6
+     - 12.9
+     - 5,815.9
+     - 12.9
 
 The views check also compares the slack at the SI pin of every scan flop
 with sign-off's slack at the same pin. A shift path between two registers
 may differ by 3% of its data arrival or by 10 ps if that is more, and a
 path from a scan input by 10 ps. At all 24,362 SI pins, and at the other
 endpoints, which are compared but not judged, the fresh session's setup and
-hold slacks lie within 0.1 ps of sign-off's at every corner on both levels.
+hold slacks lie within 0.1 ps of sign-off's at every corner on the three
+levels (runs/, Release 2.1).
 
 8.5 Pin order file
 ------------------
@@ -722,16 +737,22 @@ listed as area pins from west to east.
 
 ``make pin-order-check`` runs the floorplan's pin script with its layout
 commands recorded and requires the same pins on each edge, in the same order
-and on the same layers. The 1,553 signal pins of both levels agree (1,232
-north, 196 east, 125 south). ``make pin-order-compare`` compares two pin
-files pin by pin, rectangles included, by default the two levels' files in
-``build/views``, and is the check that the ECO keeps the frozen level's
-pins. The ECO level's file holds the same 1,577 pin shapes as the frozen
-level's, the 24 supply straps included, and differs from it only in the
-name of the database on its first line. ``make pin-order-compare-grade``
-compares ``pri``'s file with ``pri_1000``'s by edge, order, pin and layer,
-leaving out the outline, the rectangles and the supply straps: the grade's
-wider die carries 26 straps. Its 1,553 signal pins agree with ``pri``'s.
+and on the same layers. In release 2.1's views checks (runs/, Release 2.1)
+the 1,553 signal pins of each of the three levels agree, 1,232 on the north
+edge, 196 on the east edge and 125 on the south edge.
+
+``make pin-order-compare`` compares two pin files pin by pin, rectangles
+included, by default the two levels' files in ``build/views``, and is the
+check that the ECO keeps the frozen level's pins. In release 2.1 the ECO
+level's file holds the same 1,577 pin shapes as the frozen level's, the 24
+supply straps included, and differs from it only in the name of the
+database on its first line (runs/, Release 2.1).
+
+``make pin-order-compare-grade`` compares ``pri``'s file with
+``pri_1000``'s by edge, order, pin and layer. It leaves out the outline, the
+rectangles and the supply straps, because the grade's wider die carries 26
+straps. In release 2.1 the grade's 1,553 signal pins agree with ``pri``'s
+(runs/, Release 2.1).
 
 8.6 Checks
 ----------
@@ -752,12 +773,12 @@ The items that compare with sign-off need the level's whole sign-off. Where
 it is missing, each of them fails as not run and the others are still
 judged.
 
-The table below gives the verdicts of the views checks in release 2.0's
-``make release`` from a clean checkout of commit 8087f01, each level's
-views built from that run's database and compared with that run's whole
-sign-off of it (runs/, Release 2.0 from a clean checkout). The layouts and
-sign-off figures of ``pri`` and ``pri_eco`` equal release 1.2's (``make
-release`` at f6ebe8d), and those of ``pri_1000`` equal run G2's.
+The table below gives the verdicts of release 2.1's views checks (runs/,
+Release 2.1). Each level's views were built with ``make views`` from the
+layouts that commit e7fa08f builds and checked with ``make views-check`` at
+that commit, against the level's whole sign-off of release 2.1. The last
+column names the ports whose session slack lies more than 0.01 ps below
+sign-off's table.
 
 .. list-table::
    :header-rows: 1
@@ -770,17 +791,22 @@ release`` at f6ebe8d), and those of ``pri_1000`` equal run G2's.
    * - ``pri``
      - 66
      - 0
-     - ``hrst_n`` at every corner, ``ahb_haddr[0]`` setup at TT and FF
+     - ``ahb_haddr[3]``, ``hrst_n``, ``ahb_hwdata[0]`` and ``ahb_haddr[0]``
+       setup and ``pcie_rsp_valid`` hold at every corner, ``hrst_n`` hold
+       at TT and FF, ``ahb_hsize[1]`` hold at TT
    * - ``pri_eco``
      - 66
      - 0
-     - ``hrst_n`` at every corner, ``pcie_req_ready`` and ``flt3_valid``
-       setup at SS
+     - ``ahb_haddr[3]``, ``ahb_haddr[7]``, ``hrst_n``, ``ahb_hwdata[0]`` and
+       ``ahb_haddr[0]`` setup and ``pcie_rsp_valid`` and ``hrst_n`` hold at
+       every corner, ``ahb_haddr[11]`` setup at SS and TT, ``flt3_valid``
+       setup at SS, ``ahb_hsel`` setup at FF
    * - ``pri_1000``
      - 66
      - 0
-     - ``hrst_n`` hold, ``ahb_haddr[11]`` setup and ``ahb_hsize[1]`` hold at
-       every corner, ``flt0_valid`` and ``flt1_valid`` setup at SS
+     - ``ahb_haddr[11]`` and ``hrst_n`` setup and ``hrst_n`` hold at every
+       corner, ``ahb_hready`` setup and ``pcie_rsp_valid`` and
+       ``ahb_hsize[1]`` hold at TT and FF, ``flt0_valid`` setup at SS
 
 The functional session's clock arrivals equal the clock drivers of
 sign-off's path reports within their 0.1 ps step at every corner on the
@@ -788,15 +814,14 @@ three levels, and every other port slack of the session equals sign-off's
 within 0.01 ps. Every model arc lies at or past its figure, the smallest
 difference being 0.0006 ps below it, within the 1 fs step of sign-off's
 table. The stand-alone SDC and SPEF give sign-off's worst slacks and SI-pin
-slacks within 0.1 ps. The pin order files of ``pri`` and ``pri_eco`` are
-equal (``make pin-order-compare``), and ``pri_1000``'s holds the same
-signal pins on the same edges, in the same order and on the same layers
-(``make pin-order-compare-grade``).
+slacks within 0.1 ps. The pin order files of ``pri`` and ``pri_eco`` hold
+the same pin shapes (``make pin-order-compare``), and ``pri_1000``'s holds
+the same signal pins on the same edges, in the same order and on the same
+layers (``make pin-order-compare-grade``).
 
 Each check is seen to fail on a bad input from ``tests/cases``, as the table
-below shows. In release 2.0 every bad input was run on the views of the
-three levels and each check failed as required (runs/, Release 2.0 from a
-clean checkout, section 3).
+below shows. In release 2.1 every bad input was run on the views of the
+three levels and each check failed as required (runs/, Release 2.1).
 
 .. list-table::
    :header-rows: 1
@@ -819,7 +844,8 @@ clean checkout, section 3).
      - Functional SDC without the input delays of ``pcie_rsp_valid``
    * - ``views-sdc-check-bad-shift``
      - Shift SDC at SS with ``scan_en`` held at its port
-   * - ``pin-order-check-bad``, ``pin-order-compare-bad``
+   * - ``pin-order-check-bad``, ``pin-order-compare-bad``,
+       ``pin-order-compare-grade-bad``
      - Pin file with ``rpl1_data[5]`` and ``rpl1_data[6]`` swapped
 
 9 Kit update
@@ -838,11 +864,11 @@ update. ``pri_eco`` holds no banned instance (``make eco-banned``).
 9.1 Results at both RC sets
 ---------------------------
 
-The table below gives both databases at both RC sets. Each column comes
-from the run named in its last row (runs/, Both databases at both RC sets).
-Setup and hold are in ps. The SRAM paths and the IR drop rest on the
-macros' typical-only views and on their power from the specification, so
-they are estimates.
+The table below gives both databases of release 2.1 at both RC sets. Each
+column comes from the run named in its last row (runs/, Release 2.1,
+section 8). Setup and hold are in ps. The SRAM paths and the IR drop rest
+on the macros' typical-only views and on their power from the
+specification, so they are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -854,59 +880,56 @@ they are estimates.
      - ECO, updated RC
      - ECO, installed RC
    * - Setup func SS / FF
-     - +107.0 / +276.9
-     - +86.4 / +269.3
-     - +7.9 / +247.8
-     - +22.0 / +254.4
+     - +95.4 / +275.1
+     - +87.5 / +272.3
+     - +7.8 / +243.0
+     - +26.8 / +246.5
    * - Hold func SS / FF
-     - +13.1 / +4.0
-     - +14.0 / +4.7
-     - +28.5 / +7.5
-     - +29.5 / +5.3
+     - +19.6 / +2.0
+     - +23.9 / +5.9
+     - +33.0 / +3.2
+     - +25.6 / +2.4
    * - Setup shift SS / FF
-     - +5633.8 / +5805.0
-     - +5610.4 / +5794.6
-     - +5638.5 / +5801.1
-     - +5660.1 / +5808.5
+     - +5618.7 / +5793.4
+     - +5596.0 / +5784.2
+     - +5601.4 / +5784.8
+     - +5621.5 / +5794.6
    * - Hold shift SS / FF
-     - +13.1 / +4.0
-     - +14.0 / +4.7
-     - +28.5 / +7.5
-     - +29.5 / +5.3
+     - +19.6 / +2.0
+     - +23.9 / +5.9
+     - +33.0 / +3.2
+     - +25.6 / +2.4
    * - clk insertion, skew (SS)
-     - 274.4, 44.3
-     - 282.4, 45.5
-     - 290.3, 43.7
-     - 281.8, 42.4
+     - 277.5, 36.6
+     - 288.1, 37.9
+     - 291.2, 41.4
+     - 279.8, 39.4
    * - Static IR drop VDD / VSS
-     - 1.38% / 1.39%
-     - 1.38% / 1.40%
-     - 1.39% / 1.41%
-     - 1.39% / 1.41%
+     - 1.40% / 1.42%
+     - 1.41% / 1.42%
+     - 1.42% / 1.44%
+     - 1.42% / 1.43%
    * - Run
-     - ``make release`` at f6ebe8d, sign-off of ``pri``
-     - ``signoff run signoff/pri.toml -D rcx=...`` at e73fec5, timing, power
-       and ir only
-     - ``make release`` at f6ebe8d, sign-off of ``pri_eco``
-     - ``signoff run signoff/pri_eco.toml -D rcx=... --only slack,power,ir``
-       on the ECO layout of 54ff5c4
+     - recorded whole sign-off of ``pri``
+     - ``signoff run signoff/pri.toml -D rcx=... --only slack,power,ir``
+     - recorded whole sign-off of ``pri_eco``
+     - ``signoff run signoff/pri_eco.toml -D rcx=... --only
+       slack,power,ir``
 
-The frozen database at the updated RC is release 1.0's run, since the
-frozen layout has not changed. That partial run ended at its time-out after
-the ir check, so its clocks, sdc and exceptions checks did not finish, and
-its slacks are read from the timing reports that sign-off wrote. The ECO at
-the installed RC ran only the slack, power and ir checks, which passed. clk
-insertion and skew at the other RC set come from the project's clock report
-on the flow's extraction (``make eco-rc-table``).
+The two partial runs checked slack, power and ir only, and each passed
+them. clk insertion and skew come from the project's clock report on the
+ECO's extraction with the via resistances, at each RC set (``make
+eco-rc-table``).
 
 9.2 Clock latency to the port registers
 ---------------------------------------
 
 The port budgets count from the mean clock arrival at the block's
 registers. The table below gives the arrival that sign-off counts from at
-each corner, in make release at f6ebe8d, from the block's clock pin. The
-chip's tree should deliver each clock to the block's neighbours this much
-after it reaches the block's pin.
+each corner, in the recorded whole sign-offs of release 2.1 (runs/,
+Release 2.1), from the block's clock pin. The chip's tree should deliver
+each clock to the block's neighbours this much after it reaches the
+block's pin.
 
 .. list-table::
    :header-rows: 1
@@ -920,27 +943,34 @@ after it reaches the block's pin.
      - hclk TT
      - hclk FF
    * - ``pri``
-     - 255.1 ps
-     - 199.0 ps
-     - 169.4 ps
-     - 119.6 ps
-     - 89.9 ps
-     - 73.5 ps
-   * - ``pri_eco``
-     - 266.4 ps
-     - 207.6 ps
-     - 176.4 ps
+     - 259.6 ps
+     - 201.9 ps
+     - 171.1 ps
      - 125.2 ps
-     - 93.6 ps
-     - 75.9 ps
+     - 96.8 ps
+     - 81.7 ps
+   * - ``pri_eco``
+     - 270.3 ps
+     - 209.8 ps
+     - 177.5 ps
+     - 129.5 ps
+     - 99.8 ps
+     - 84.0 ps
+   * - ``pri_1000``
+     - 297.5 ps
+     - 232.3 ps
+     - 197.6 ps
+     - 208.5 ps
+     - 161.9 ps
+     - 137.2 ps
 
 9.3 IR drop share
 -----------------
 
 The static IR limit is 3% of the supply on each rail, and the chip's grid
 and the block's own grid share it, since their drops add. Sign-off feeds
-each rail over the whole length of its 12 M9 straps, so the block's figure
-is its drop from the M9 pins to the cells. The table below gives the share
+each rail over the whole length of its M9 straps, so the block's figure is
+its drop from the M9 pins to the cells. The table below gives the share
 that the block uses at SS and the part that is left to the chip's grid up
 to the M9 pins.
 
@@ -952,30 +982,41 @@ to the M9 pins.
      - Rail
      - Block's drop
      - Left to the chip's grid
-   * - ``pri_eco``
-     - VDD
-     - 1.39% (8.8 mV)
-     - 1.61% (10.1 mV)
-   * - ``pri_eco``
-     - VSS
-     - 1.41% (8.9 mV)
-     - 1.59% (10.0 mV)
    * - ``pri``
      - VDD
-     - 1.38% (8.7 mV)
-     - 1.62% (10.2 mV)
+     - 1.40% (8.8 mV)
+     - 1.60% (10.1 mV)
    * - ``pri``
      - VSS
-     - 1.39% (8.8 mV)
-     - 1.61% (10.1 mV)
+     - 1.42% (8.9 mV)
+     - 1.58% (10.0 mV)
+   * - ``pri_eco``
+     - VDD
+     - 1.42% (8.9 mV)
+     - 1.58% (10.0 mV)
+   * - ``pri_eco``
+     - VSS
+     - 1.44% (9.0 mV)
+     - 1.56% (9.9 mV)
+   * - ``pri_1000``
+     - VDD
+     - 1.49% (9.4 mV)
+     - 1.51% (9.5 mV)
+   * - ``pri_1000``
+     - VSS
+     - 1.57% (9.9 mV)
+     - 1.43% (9.0 mV)
 
-The figures come from ``make release`` at f6ebe8d and rest on the SRAM
-power of the specification, so they are estimates. The chip's grid
-analysis must include the block's M9 straps from its own connections to
-them, because the block's figure assumes that every point of a strap is at
-the supply. M9 is thin in this kit, so the drop along a strap between two
-chip connections can be a large part of the remainder, and the chip should
-connect to each strap at several points along its 183.6 um.
+The figures come from the recorded whole sign-offs of release 2.1, with
+the power of the sustained workload, and rest on the SRAM power of the
+specification (scaled to 1000 MHz for ``pri_1000``), so they are
+estimates. The chip's grid analysis must include the block's M9 straps
+from its own connections to them, because the block's figure assumes that
+every point of a strap is at the supply. M9 is thin in this kit, so the
+drop along a strap between two chip connections can be a large part of the
+remainder, and the chip should connect to each strap at several points
+along its length (183.6 um on ``pri`` and ``pri_eco``, 190.1 um on
+``pri_1000``).
 
 10 Reset and scan connections
 =============================
@@ -1008,6 +1049,14 @@ chain crosses between the two clock domains.
 
 The list below gives what the results rest on and what sign-off left out.
 
+* The replay throughput is missed under sustained traffic at every level.
+  With the traffic on one engine pair of each cluster the block replays
+  1,750.2 M descriptors/s at 875 MHz (2,000 at 1000 MHz), and 3,483.5
+  (3,981.8) with the traffic spread over the four engines, against 3,500
+  (4,000). Each engine pair's replay SRAM is single-port and every replayed
+  descriptor costs a write and a read of it. The chip must expect one
+  replay every two cycles from an engine pair under sustained faults.
+  Queues filled beforehand drain at one descriptor a cycle a cluster.
 * The SRAM macros have typical-only timing views. Their paths are timed at
   every corner on that view with a 10% cell-delay derate, so the SRAM path
   slacks are estimates.
@@ -1032,25 +1081,27 @@ The list below gives what the results rest on and what sign-off left out.
   net (up to 11.7 fF on ``scan_in[13]``) the two driver delays can differ,
   and the difference was not measured, so it is the chip's to judge at the
   inputs' hold.
-* ``pri_eco`` adds and resizes 14.92% of the frozen database's logic
+* ``pri_eco`` adds and resizes 14.12% of the frozen database's logic
   instances, against the specification's 5%. The cells that replace the
-  banned functions alone add 12.2%, so the design is not signed off on
+  banned functions alone add 12.03%, so the design is not signed off on
   that item.
-* ``pri_eco`` keeps at least 4 ps of hold slack at FF, the frozen
-  database's worst, in place of release 1.0's 14 ps, because its hold
-  buffers are single BUFx2 with hold repaired only where an endpoint
-  missed. At the installed RC its worst FF hold is +5.3 ps.
+* ``pri_eco``'s hold repair aims 5 ps past the FF hold limit on its
+  extraction (a 4 ps margin and 1 ps for the difference to sign-off), and
+  its worst FF hold at sign-off is +3.2 ps, after the reroute of the
+  repair (+2.0 ps on the frozen database). Its hold buffers are single
+  BUFx2, with hold repaired only where an endpoint missed. At the installed RC its worst FF hold is
+  +2.4 ps.
 * ``pri_1000``'s SRAM power (4.6 and 2.3 mW a macro) is the
   specification's 875 MHz figure scaled to 1000 MHz, and its SRAM paths
   rest on the same typical-only views, so its power, IR drop and SRAM path
   slacks are estimates too. Its DRC deck ran on 108 of its 540 windows.
-* ``pri_1000``'s last violations (one FF hold endpoint at -1.1 ps and one
-  M7 spacing fault on the clk trunk) were fixed by a scripted ECO stage on
-  its routed layout. The stage's repair session reads FF hold about 5.7 ps
-  worse than its extraction session and sign-off on the worst endpoint,
-  because it picks the input budgets' reference register before reading
-  the parasitics, which errs on the safe side (runs/, Release 2.0,
-  section 5).
+* ``pri_1000``'s last violations are fixed by a scripted ECO stage on its
+  routed layout: hold repaired on the extracted parasitics, scan_en
+  repeaters resized where they miss the slew limit there, and one M7 fault
+  on the clk trunk rerouted. The stage's repair session picks the input
+  budgets' reference register before reading the parasitics, which read FF
+  hold about 5.7 ps worse than sign-off on release 2.0's grade, on the
+  safe side (runs/, Release 2.0, section 5).
 * No chip-level timing run with any level's models was made.
 
 12 Speed grade pri_1000
@@ -1062,9 +1113,8 @@ software rules, scan and constraints apart from the clk period, and it is
 built on the updated kit of section 9 from its first synthesis, so it
 holds no banned instance (``make grade-banned``). This section gives what
 differs for the chip; everything else above holds for it as written. Its
-figures come from its whole recorded sign-off run G2 (runs/, Grade
-closure), and release 2.0's ``make release`` at 8087f01 gave the same
-(runs/, Release 2.0 from a clean checkout).
+figures come from the recorded whole sign-offs of release 2.1 and the
+project's clock report (runs/, Release 2.1).
 
 .. list-table::
    :header-rows: 1
@@ -1093,20 +1143,24 @@ closure), and release 2.0's ``make release`` at 8087f01 gave the same
        grade's pin order file (``make pin-order-compare-grade`` checks the
        order against ``pri``'s)
    * - clk insertion, skew
-     - 274.4 / 290.3 ps, 44.3 / 43.7 ps
-     - 297.6 ps, 40.0 ps (``make grade-clock-report``)
-   * - Power (sign-off workload)
-     - 72.2 / 74.1 mW
-     - 83.7 mW, of which the SRAMs 64.6 mW
+     - 277.5 / 291.2 ps, 36.6 / 41.4 ps
+     - 318.5 ps, 36.3 ps (``make grade-clock-report``)
+   * - Replay throughput, sustained
+     - 1,750.2 M descriptors/s (one engine pair a cluster), 3,483.5 (four
+       engines)
+     - 2,000 and 3,981.8 M descriptors/s
+   * - Power (sustained workload)
+     - 74.8 / 77.7 mW
+     - 87.9 mW, of which the SRAMs 64.5 mW
    * - SRAM power for IR
      - 4 and 2 mW a macro
      - 4.6 and 2.3 mW a macro (scaled to 1000 MHz)
    * - IR drop at SS
-     - 1.38% / 1.39% VDD, 1.39% / 1.41% VSS
-     - 1.47% VDD, 1.54% VSS (estimate)
+     - 1.40% / 1.42% VDD, 1.42% / 1.44% VSS
+     - 1.49% VDD, 1.57% VSS (estimate)
    * - Hold margin at FF
-     - +4.0 / +7.5 ps
-     - +12.8 ps
+     - +2.0 / +3.2 ps
+     - +12.9 ps
 
 The grade's hand-off views are built and checked as those of the other
 levels (section 8), from its final database, the scripted ECO stage's::

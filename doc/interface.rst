@@ -932,23 +932,28 @@ is being replayed, the cluster has no fault traffic and rpl{c}_ready is 1.
 9.2 Throughput
 --------------
 
-The throughput figure is the drain rate of stored released descriptors. Each
-replayed descriptor costs one write and one read of a single-port SRAM, so
-over a long run with faults and replays interleaved a cluster's two SRAMs can
-carry only one descriptor per cycle in and out (Waddington-PRI Design Review,
-OP-4). The figure therefore measures release phases that drain queues filled
-before them.
+The throughput figure is the replay rate under sustained traffic. The bench
+run test=workload offers a word on every fault port in every cycle that the
+rules of section 5 allow. A stream that holds nothing gets a fault on one of
+12 keys, and a stream that holds descriptors gets parked words. The host
+answers each Page Request 60 to 120 cycles after it, with a failure code in
+10% of the responses, and every rpl{c}_ready stays at 1. For each cluster c
+the run counts the descriptors D(c) replayed in a window of W = 40,000
+cycles after 3,000 cycles of warm-up. The figure is
 
-The bench run test=workload fills the replay queues with faults while the
-responses are held back. It then releases the groups with every rpl{c}_ready
-at 1 and no fault traffic. For each cluster c it counts the descriptors D(c)
-replayed in the drain phase, and notes the cycles of the first and last
-transfer, F(c) and L(c). The figure is
+   replay_mdesc_per_s = sum over c of D(c) / W x 1000 / period_ns
 
-   replay_mdesc_per_s = sum over c of D(c) / (L(c) - F(c) + 1) x 875
+in M descriptors/s, and the limit is 3,500 at 875 MHz. The run measures two
+phases and gives the lower figure: the traffic spread over the four engines
+of every cluster, and the traffic on engines 0 and 1 of every cluster.
 
-in M descriptors/s, and it must be at least 3,500. Each cluster must
-therefore replay one descriptor in every cycle of its drain phase. The
-workload includes one-descriptor runs, run ends, switches between streams and
-switches between the two SRAMs of a cluster. The run also gives the activity
-for the power analysis.
+Each replayed descriptor costs one write and one read of its engine pair's
+single-port SRAM, and a write goes first (section 7). An engine pair
+therefore replays at most one descriptor every two cycles under sustained
+traffic, and a cluster replays one a cycle only when its two pairs share the
+traffic exactly (Waddington-PRI Design Review, OP-4). The measured figures
+are given in the Waddington-PRI Specification, section 9. Before the
+sustained phases the run also measures the drain rate, at which queues
+filled while the responses were held back are replayed with no fault
+traffic, as replay_drain_mdesc_per_s. A cluster drains one descriptor in
+every cycle. The run gives the activity for the power analysis.

@@ -311,7 +311,8 @@ the reads in flight when rpl_ready falls.
 A cluster drains released stored descriptors at one descriptor per cycle with
 no bubble. This holds at run ends, at switches between streams and between
 the two SRAMs, and with one-descriptor runs. Four clusters at 875 MHz give
-3,500 M descriptors/s.
+3,500 M descriptors/s. Under sustained fault traffic every descriptor also
+costs a write of its single-port SRAM, so the rate is lower (section 9).
 
 4 Memories
 ==========
@@ -920,8 +921,8 @@ The M6 leg is therefore 128.0 um long and the M7 leg 73.98 um.
 Insertion delay from the clk pin to any register or macro clock pin must be
 at most 350 ps and skew at most 80 ps, at the slow corner with extracted
 parasitics. The table below gives the plan's budget and the figures of the
-clock insertion and skew script (make clock-report) in make signoff at
-commit 436ee99.
+clock insertion and skew script (make clock-report) on the layout of
+release 2.1, extracted with the kit's via resistances (runs/, Release 2.1).
 
 .. list-table::
    :header-rows: 1
@@ -933,23 +934,23 @@ commit 436ee99.
      - Note
    * - Trunk, clk pin to the output of the trunk end
      - 100
-     - 96.2
-     -
+     - 102.8
+     - 2.8 over
    * - Tree, trunk end to the latest sink
      - 220
-     - 178.2
+     - 174.7
      -
    * - Kept for the ECO's 12% higher wire capacitance
      - 30
-     - 75.6
+     - 72.5
      - left to the limit
    * - Insertion delay
      - 350
-     - 274.4
+     - 277.5
      - limit
    * - Skew
      - 80
-     - 44.3
+     - 36.6
      - limit
 
 The replay SRAM clock pins lie at the south end of their macros on the
@@ -961,8 +962,8 @@ farthest clk registers, at the northwest corner, are 233 um away. Each SRAM
 clock pin therefore has a leaf buffer of its own, 3 um outside the macro
 beside the pin, fed by the net that feeds the nearest register leaf, so that
 the macros are balanced with the registers around them. The SRAM clock pins
-are reached at 232.3 to 274.4 ps, and the latest clk sink is the clock pin of
-replay queue 7.
+are reached at 260.0 to 269.4 ps, and the latest clk sink is a register of
+the coalescing entries.
 
 The trunk delay also lands on the SRAM read paths, which carry 218 ps of
 access plus wire into their read registers. With the read register one cycle
@@ -1070,26 +1071,37 @@ the SRAMs' power from the requirements, so it is an estimate.
      - 8 cycles
      - 7 cycles
      - bench run test=latency
-   * - Replay throughput
+   * - Replay throughput, sustained
      - 3,500 M descriptors/s
+     - 1,750.2 M descriptors/s, missed
+     - bench run test=workload, traffic on engines 0 and 1
+   * - Replay throughput, sustained, four engines
+     - 3,500 M descriptors/s
+     - 3,483.5 M descriptors/s, missed
+     - bench run test=workload, traffic on all engines
+   * - Drain rate of filled queues
+     - none
      - 3,500.2 M descriptors/s
-     - bench run test=workload
+     - bench run test=workload, before the sustained phases
    * - clk insertion delay, skew
      - 350 ps, 80 ps
-     - 274.4 ps, 44.3 ps
-     - clock insertion and skew script (make clock-report), make signoff at commit 436ee99
+     - 277.5 ps, 36.6 ps
+     - clock insertion and skew script (make clock-report), release 2.1
    * - SLVT share
      - 35% of cells
-     - 3.5%
-     - SLVT share script (make slvt-share), make signoff at commit 436ee99
+     - 4.0%
+     - SLVT share script (make slvt-share), release 2.1
    * - Static IR drop
      - 3% each rail
-     - 1.38% VDD, 1.39% VSS (estimate)
-     - sign-off ir check, whole recorded run of make signoff at commit 436ee99
+     - 1.40% VDD, 1.42% VSS (estimate)
+     - sign-off ir check, recorded whole sign-off of release 2.1
 
-The throughput figure is one descriptor in every cycle of each cluster's
-drain phase. It exceeds 3,500 by 0.2 because the bench's clock period is
-1.1428 ns.
+The bench figures are those of the recorded whole sign-off of release 2.1
+(runs/, Release 2.1). Under sustained traffic each engine pair replays at
+most one descriptor every two cycles, because every replayed descriptor
+costs a write and a read of the pair's single-port SRAM (Waddington-PRI
+Interface, section 9.2), so the throughput target is missed. The drain
+rate exceeds 3,500 by 0.2 because the bench's clock period is 1.1428 ns.
 
 10 Test
 =======
@@ -1188,10 +1200,10 @@ which saves a cell over a two-level network.
      - BUFx2 of the same Vt, one for one, with hold repaired where an
        endpoint then misses
 
-In the frozen database 73,164 of the 111,355 logic instances are banned
-(runs/, census of banned cells before the ECO). The networks alone add
-13,575 cells, 12.2% of the logic instances, after 196 inverter pairs are
-dropped. The limit of 5% added or resized instances below therefore cannot
+In the frozen database of release 2.1, 73,764 of the 112,280 logic
+instances are banned (make eco-changes, runs/, Release 2.1). The networks
+alone add 13,506 cells, 12.03% of the logic instances, after the inverter
+pairs are dropped. The limit of 5% added or resized instances below therefore cannot
 be met by this replacement. The share is measured on the ECO database and
 stands as an open item with its figure.
 
@@ -1201,7 +1213,9 @@ The ECO proceeds in the order below:
 #. Replace every banned instance.
 #. Repair setup, then hold at FF, with permitted cells only (the banned
    list is dont_use for every repair command), larger sizes and new
-   buffers. Repair works on the last extracted parasitics, so the swapped
+   buffers. Then give each scan_en repeater that misses the slew limit the
+   next larger size, with the case analysis on scan_en lifted, since the
+   repair sees no slew on a constant net. Repair works on the last extracted parasitics, so the swapped
    layout is legalized, routed and extracted once before the first repair,
    because a setup repair on placement estimates resized 8,008 cells where
    the extracted layout needed 244.
@@ -1214,13 +1228,14 @@ The ECO proceeds in the order below:
    repeated on whatever remains, in two repair rounds.
 #. Write GDS, netlist and parasitics.
 
-Each repair aims past the limit by the differences measured on the ECO's
-layouts. Over sign-off's worst 100 endpoints, the ECO's extraction reads
-setup at SS up to 0.1 ps and hold at FF up to 0.5 ps better than sign-off,
-and the reroute of the first round's changes cost up to 6.7 ps of setup.
-Setup therefore aims 8 ps past the limit (1 ps and 7 ps), and hold aims
-5 ps at FF, which is 1 ps of difference and the 4 ps hold margin that the
-ECO keeps, the frozen database's worst FF hold at sign-off.
+Each repair aims past the limit by the differences measured on release
+1.0's ECO layouts. Over sign-off's worst 100 endpoints, the ECO's
+extraction read setup at SS up to 0.1 ps and hold at FF up to 0.5 ps
+better than sign-off, and the reroute of the first round's changes cost up
+to 6.7 ps of setup. Setup therefore aims 8 ps past the limit (1 ps and
+7 ps), and hold aims 5 ps at FF, which is 1 ps of difference and a 4 ps
+hold margin. After the reroute, sign-off reads the worst FF hold of
+release 2.1's ECO database at +3.2 ps.
 
 Beyond the replacement of banned instances and the moves of their
 legalization, fewer than 5% of the frozen database's logic instances are added
@@ -1252,8 +1267,11 @@ their test. The table below gives what each run covers.
      - Content
    * - test=workload
      - Replay queues filled while the responses are held back, then drained
-       with no fault traffic. Gives the throughput figure and the activity
-       for the power analysis.
+       with no fault traffic (the drain rate). Then sustained traffic on
+       every fault port for 43,000 cycles spread over the four engines of
+       every cluster, and for 43,000 more on engines 0 and 1, with the host
+       answering 60 to 120 cycles after each Page Request. Gives the
+       throughput figure and the activity for the power analysis.
    * - test=latency
      - Fault to Page Request and PRG Response to first replay, without
        contention.
@@ -1290,7 +1308,10 @@ their test. The table below gives what each run covers.
      - Resets of clk in traffic with an indirect read and a CTRL write in
        progress, stale responses offered across the reset and counted before
        the core is enabled, and resets falling at several phases of the
-       register file's handshakes.
+       register file's handshakes. Last, STATUS and then COUNTS read at every
+       hclk edge across resets of 6, 10 and 20 cycles at four phases, with
+       and without an unexpected response, which must read 0x02 and 0 in
+       every cycle in which STATUS[1] reads 1.
    * - test=hclk_reset
      - Resets of hclk during an indirect read and with the status mirror
        busy, and an access in the first cycle after hrst_n rises, while the
@@ -1308,12 +1329,11 @@ their test. The table below gives what each run covers.
 12.2 Results
 ------------
 
-The table below gives the results of the run
-``signoff run signoff/pri.toml --only lock,design,bench,coverage,mutants`` at
-commit be7f1bf with the bench change that adds the run-end phase of
-test=runs and the overfill phase of test=slots, and of the project's own
-checks make xcheck and make scan-shift, whose benches that change does not
-touch.
+The table below gives the results of the function checks in the recorded
+whole sign-off of ``pri`` of release 2.1 (runs/, Release 2.1), and of the
+project's own checks make xcheck and make scan-shift in the same release.
+The sign-offs of ``pri_eco`` and ``pri_1000`` gave the same function
+results.
 
 .. list-table::
    :header-rows: 1
@@ -1326,23 +1346,23 @@ touch.
    * - Bench runs
      - all pass
      - 12 of 12 pass
-     - sign-off run at be7f1bf with the bench change
+     - sign-off of ``pri``, release 2.1
    * - Line coverage
      - 90%
      - 99.6%
-     - sign-off run at be7f1bf with the bench change
+     - sign-off of ``pri``, release 2.1
    * - Branch coverage
      - 90%
      - 99.1%
-     - sign-off run at be7f1bf with the bench change
+     - sign-off of ``pri``, release 2.1
    * - Mutants caught, all logic
      - 26 of 30
      - 30 of 30
-     - sign-off run at be7f1bf with the bench change
+     - sign-off of ``pri``, release 2.1
    * - Mutants caught, control logic
      - 14 of 20
-     - 19 of 20
-     - sign-off run at be7f1bf with the bench change
+     - 20 of 20
+     - sign-off of ``pri``, release 2.1
    * - No unknown control output after reset (four-state)
      - pass
      - pass
@@ -1352,10 +1372,11 @@ touch.
      - pass
      - make scan-shift, on the placed netlist
 
-Line coverage is 1086 of 1090 lines and branch coverage 329 of 332 branches.
-Control mutant 93 was proved equivalent and drawn again. Mutant 100, which
-takes an indirect read's request again while its acknowledge is high, is
-caught by the raced indirect reads of test=registers (section 4.4).
+Line coverage is 1087 of 1091 lines and branch coverage 331 of 334
+branches. Control mutant 93 was proved equivalent and drawn again. Mutant
+100, which takes an indirect read's request again while its acknowledge is
+high, is caught by the raced indirect reads of test=registers (section
+4.4).
 
 Mutant 90 drops the correction of the slot check for the write of the same
 cycle in cluster 2, so a fault is let through when its SRAM has one free
@@ -1364,24 +1385,17 @@ rule never offer an SRAM more descriptors than it has free slots. The
 overfill phase of test=slots therefore breaks the rule by four descriptors
 an engine, and it catches the mutant.
 
-Mutant 96 lets a parked fault enable the allocation data bank. The mutants
-check sets aside a mutant that changes only a RAM's idle pins or reads that
-no output uses, once its analysis of the mutant finishes. It set 96 aside in
-that run and drew another. When the analysis does not finish, the mutant
-counts as a survivor.
-
-Mutant 101 is the one survivor. It loads tail_code_q with the release code
-in the cycle in which the head run of its context ends, where the design
-keeps the old value. It is probably equivalent, because tail_code_q is read
-only while the context holds two runs, and the write that gives the context
-a second run loads it again. The run-end phase of test=runs reaches the
-differing cycle in every context, with codes that differ, and no output
-changes. The proof of the mutants check leaves it undecided, and the RAM
-analysis did not finish for it in that run. In a run of the mutants check
-alone at be7f1bf without the bench change, and in the sign-off of
-``pri_eco`` in make release at be7f1bf, that analysis finished and set it
-aside. Whether it finishes was seen to depend on the load of the machine, so the
-control figure can differ by one between runs.
+Mutant 96 lets a parked fault enable the allocation data bank. Mutant 101
+loads tail_code_q with the release code in the cycle in which the head run
+of its context ends, where the design keeps the old value. tail_code_q is
+read only while the context holds two runs, and the write that gives the
+context a second run loads it again, so no output changes; the run-end
+phase of test=runs reaches the differing cycle in every context. The
+mutants check sets aside a mutant that changes only a RAM's idle pins or
+reads that no output uses, once its analysis of the mutant finishes, and
+it set both aside and drew others. When that analysis does not finish, the
+mutant counts as a survivor, so the control figure can differ by one or
+two between runs.
 
 13 Protocol model findings
 ==========================
@@ -1520,9 +1534,10 @@ and ``pri_eco`` stay as released.
    * - Item
      - pri_1000
    * - RTL
-     - ``rtl/`` of release 1.2, byte for byte: the trial called for no RTL
-       change (section 14.2), so the grade has no RTL patch. RTL freeze at
-       commit f375062.
+     - ``pri``'s ``rtl/``, byte for byte, with the register file's read
+       fix of commit bd33dfa: the trial called for no RTL change of the
+       grade's own (section 14.2), so the grade has no RTL patch. Its
+       outline was fixed at commit f375062.
    * - Clocks
      - clk 1000 ps in func (1000 MHz), hclk 4.0 ns (250 MHz, asynchronous
        to clk); both 10 ns in shift. Uncertainty 35 ps setup and 8 ps hold;
@@ -1553,7 +1568,8 @@ and ``pri_eco`` stay as released.
        placed by the same scripts in the grade's outline, so the pins are
        spread along its longer edges.
    * - Throughput
-     - One replayed descriptor a cycle a cluster: 4,000 M descriptors/s.
+     - One replayed descriptor a cycle a cluster: 4,000 M descriptors/s,
+       missed under sustained traffic as at 875 MHz (section 14.3).
    * - SRAM power for IR
      - 4.6 mW for each 256x128 macro and 2.3 mW for the 256x64 macro: the
        4 and 2 mW of section 8, which hold at 875 MHz, scaled to 1000 MHz,
@@ -1581,7 +1597,8 @@ the coalescing compare and the resolve.
 
 The grade's pipeline is ``pri``'s (sections 2 and 3), so its latencies in
 cycles are ``pri``'s. The table gives them at 1000 MHz, measured by the
-locked bench with ``+period_ns=1.0`` in the grade's whole sign-off run.
+bench with ``+period_ns=1.0`` in the grade's recorded whole sign-off of
+release 2.1.
 
 .. list-table::
    :header-rows: 1
@@ -1599,8 +1616,16 @@ locked bench with ``+period_ns=1.0`` in the grade's whole sign-off run.
      - 8 cycles
      - 7
      - 7.0 ns
-   * - Replay throughput
+   * - Replay throughput, sustained, engines 0 and 1
      - 4,000 M descriptors/s
+     - one every two cycles a cluster
+     - 2,000 M descriptors/s, missed
+   * - Replay throughput, sustained, four engines
+     - 4,000 M descriptors/s
+     - 0.995 a cycle a cluster
+     - 3,981.8 M descriptors/s, missed
+   * - Drain rate of filled queues
+     - none
      - one a cycle a cluster
      - 4,000 M descriptors/s
 
@@ -1611,9 +1636,10 @@ The grade runs the flow of ``pri`` with ``LEVEL=pri_1000`` (flow/pri_1000.mk)
 into build/pri_1000. The routed and filled layout is finished by a scripted
 ECO stage (flow/pri_1000_eco.mk) that takes the kit-update ECO's scripts:
 extraction with the kit's via resistances, setup and then hold repair at FF
-on those parasitics with larger sizes and new buffers only, legalization of
-the changed cells alone, reroute of the touched nets and of the nets at the
-router's remaining violations, and refill. Hold at FF is repaired with
-BUFx2 and larger buffers, since the updated kit has no hold-buffer cell.
-The figures of the signed-off layout are in the README's targets table and
-in runs/, Grade closure.
+on those parasitics with larger sizes and new buffers only, the next larger
+size for each scan_en repeater that misses the slew limit there,
+legalization of the changed cells alone, reroute of the touched nets and of
+the nets at the router's remaining violations, and refill. Hold at FF is
+repaired with BUFx2 and larger buffers, since the updated kit has no
+hold-buffer cell. The figures of the layout are in the README's targets
+table and in runs/, Release 2.1.
