@@ -206,6 +206,16 @@ record of each run that decided something is named in the last column.
      - 0
      - 15790 / 19618 / 17848
      - Release 2.0 from a clean checkout
+   * - 19
+     - e7fa08f
+     - layout revision of the three levels (register file read fix, via resistances in the final extraction, sustained bench workload, scan_en repeaters in the ECO repair), own checks, recorded whole sign-off of each, views and their checks
+     - +95.4 / +7.8 / +47.5
+     - 0
+     - +2.0 / +3.2 / +12.9 (FF)
+     - 13 / 99, 99, 1 edges / 0
+     - 0
+     - 15832 / 19646 / 17697
+     - Release 2.1
 
 Rows 1 to 3 give the flow's own timing read; row 4 gives sign-off's figures
 of the same layout as row 3. Rows 5 to 8 are runs of the kit-update ECO on
@@ -235,7 +245,9 @@ sign-off's of the routed layout; its hold, DRC (the router's and sign-off's
 routing check) and cell area (sign-off's cell_area_um2) are sign-off's.
 Row 17 is sign-off's throughout. Row 18 gives the three levels as pri /
 pri_eco / pri_1000, from sign-off, and repeats every figure of rows 15
-and 17.
+and 17. Row 19 gives the three levels of release 2.1 as pri / pri_eco /
+pri_1000, from sign-off; its overflow gives the flow's global route of pri
+and the grade, and each of the ECO's three global routes for pri_eco.
 
 runs/signoff.csv is generated: the whole sign-off run of ``make signoff``
 writes it (``signoff run signoff/pri.toml --record``), and the sign-off
@@ -246,4 +258,5 @@ sign-off wrote the pri_eco rows again for release 1.1, and runs 13 and 15,
 with the release bars, compared both levels with the file and wrote
 nothing. Run 17's recorded sign-off wrote the pri_1000 rows, and run 18,
 with the release bars, compared the three levels with the file and wrote
-nothing.
+nothing. Run 19's recorded sign-offs wrote the rows of all three levels
+again.
